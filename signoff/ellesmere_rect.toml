@@ -1,0 +1,42 @@
+include = "signoff/ellesmere_rect.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/ellesmere_rect.v"
+odb = "build/flow/final/ellesmere_rect.odb"
+gds = "build/flow/final/ellesmere_rect.gds"
+
+# Kit memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc = ["constraints/jtag.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis"
