@@ -22,7 +22,7 @@ package rect_pkg;
     logic write;
     logic read;
     logic polarity;
-    logic checker;
+    logic checkerboard;
     logic compare;
   } bist_bus_t;
 

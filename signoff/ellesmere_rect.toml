@@ -20,19 +20,19 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/ellesmere_rect.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/ellesmere_rect.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/bist.sdc"]
+sdc = ["constraints/ellesmere_rect.sdc"]
 
 [[mode]]
 name = "jtag"
-sdc = ["constraints/jtag.sdc"]
+sdc = ["constraints/ellesmere_rect.sdc"]
 
 # Scan
 [[inserted]]

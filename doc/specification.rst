@@ -1,0 +1,580 @@
+Design specification
+====================
+
+ellesmere_rect turns a raw descent-camera frame into a map-aligned tile for
+the terrain correlator. You place a frame and the tile's DEM in memory, write
+the pose matrix and the tile registers, and start the tile. The block projects
+each DEM post into the frame, splits each cell into two triangles, samples
+each map pixel bilinearly at its interpolated source coordinates and sends
+the tile on its AXI4-Stream port. A tile is W x H cells of 8 x 8 map pixels,
+with W and H from 1 to 255.
+
+The block is one flat level in IHP SG13G2 at 120 MHz, with ten SRAM macros
+and about 32,000 standard cells, so its sign-off timing is flat. Its ports,
+registers, data formats, reset effects and JTAG instructions are given in the
+interface specification (Interface) and are not repeated here.
+
+Data path
+---------
+
+A tile is processed cell row by cell row from north to south, and within a
+row cell by cell from west to east. The units are listed in the order in
+which the data passes through them.
+
+=================== ======================================== ===============
+Unit                Function                                 Macros
+=================== ======================================== ===============
+Read master         AXI4 read bursts for row fills and
+                    heights
+Height stage        Heights of the next post rows, double-   1 x 256x32
+                    buffered by post row
+Projection unit     Post times pose matrix, two dividers
+Previous-row buffer Projections of the previous post row     1 x 256x48
+Triangle setup      Two triangles a cell, their gradients
+                    and the frame rows the cell needs
+Edge walker         Spans to the lanes, one span generator
+                    a lane
+Row tags and stall  16 row tags, miss look-ahead, stall
+                    register
+Row loader          Prefetch and demand fills of frame rows
+Lanes               Stepping, line-cache read, bilinear      4 x 512x64 a
+                    interpolation                            lane
+Output packer       Eight pixels to a 64-bit beat, skid
+                    buffer
+Tile control        Register file, shadow copy, start
+                    arbiter, performance counters
+Test                MBIST controller and collars, TAP
+=================== ======================================== ===============
+
+Heights and projection
+~~~~~~~~~~~~~~~~~~~~~~
+
+While cell row j is sampled, the read master fetches the heights of post row
+j + 2 into the height stage. The stage holds two 16-bit heights a word and
+two post rows of up to 256 posts. A tile begins by fetching post rows 0 and
+1 and projecting row 0, and no post row beyond H is fetched.
+
+The projection unit multiplies the homogeneous post (i, j, h, 1) by the pose
+matrix and divides u' and v' by w' in two iterative dividers. With a 24-bit
+pose entry, a 16-bit height and indices up to 255, the sums u', v' and w'
+need 40 signed bits. The results match the reference model bit for bit, and
+invalid posts are stored as the reserved value of the interface
+specification. The unit must sustain one post in 10 cycles or less. At one
+quotient bit a cycle a division would take more than 24 cycles, so each
+divider retires at least three quotient bits a cycle.
+
+The previous-row buffer holds the u and v of post row j. Cell i of row j
+reads posts i and i + 1 from it, takes posts i and i + 1 of row j + 1 from
+the projection unit, and then overwrites entry i with the new post i. The
+last cell of a row (i = W - 1) also writes entry W with the new post W. A
+small FIFO lets the projection unit run a few posts ahead, also across the
+end of a cell row.
+
+Setup and walk
+~~~~~~~~~~~~~~
+
+Triangle setup splits each cell along the diagonal from its north-east to
+its south-west corner and forms the exact gradients of both triangles. It
+also gives the frame rows that the cell needs, from the floor of the least v
+of its corners to the floor of the greatest plus one, clamped to the frame.
+A cell that is invalid or lies wholly outside the frame needs no rows.
+
+The edge walker visits the pixels of a cell in raster order. The k-th pixel
+of the tile's walk goes to lane k mod LANES, so the lanes step in lock-step
+on consecutive pixels. For each lane and pixel row the walker issues at most
+two spans, one a triangle, each with its start coordinates, its step (LANES
+times the triangle's x gradient) and its pixel count. Each lane has its own
+span generator and can take a new span in any cycle. At three lanes the lanes
+together need about 1.8 spans a cycle, which a single shared generator could
+not supply.
+
+Lanes and output
+~~~~~~~~~~~~~~~~
+
+A lane adds its step to its coordinates once a cycle, forms the line-cache
+addresses, reads all four banks of its own cache copy, selects the 2 x 2
+neighbourhood and interpolates. The accumulator is 28 bits wide and needs no
+guard bits, because every pixel of a valid triangle lies inside the hull of
+its vertices. A pixel outside the frame or in an invalid cell takes FILL,
+makes no cache access and causes no fill, as the in-frame rule of the
+interface specification states.
+
+======================= ===== ==============================================
+Stage                   Cycle Work
+======================= ===== ==============================================
+Step                    1     Add the step, tag look-ahead on the new value
+Address                 2     Bank addresses, registered stall applied
+Read                    3     Read of four 512x64 banks
+Capture and select      4     Capture A_DOUT, select the 2 x 2 pixels
+Interpolate             5, 6  Horizontal, then vertical blend and rounding
+Pack                    7-9   Up to three cycles to fill a beat
+Output register         10    Stream register
+======================= ===== ==============================================
+
+The output packer collects the eight pixels of one pixel row of a cell into
+a beat and sends the beats in walk order. Its skid buffer asserts a
+registered full before it can overflow, and back-pressure holds the lanes
+through the same network as the stall.
+
+Lane count
+~~~~~~~~~~
+
+LANES is a parameter of 2 or 3 and is planned at 2. After the first
+synthesis it is set to the value that minimises
+\|cells / 32,000 - 1\| + \|macros / 10 - 1\|, with macros = 4 LANES + 2. The
+RTL and the testbench build at both values.
+
+A third lane adds four macros, which costs 0.4 in the second term. If a lane
+costs L cells, the first term can fall by at most L / 32,000, so LANES moves
+to 3 only if a lane costs more than 12,800 cells and the two-lane build is at
+least that far below 32,000 cells. With lanes of about 4,000 cells as
+planned, the rule keeps LANES at 2.
+
+Fixed-point formats
+~~~~~~~~~~~~~~~~~~~
+
+The pose, post coordinate, gradient and bilinear sample formats are given in
+the interface specification (Data formats). All internal arithmetic is
+exact, so you can compare the block with the reference model bit for bit at any point
+where the two share a value.
+
+Line cache and row tags
+-----------------------
+
+Each lane owns a full copy of the line cache, four 512x64 macros that hold
+16 rows of the 1,024-pixel frame. Frame row y lives in slot y mod 16. With
+integer division, pixel x of that row is in word x / 8, in the bank of word
+parity (x / 8) mod 2 and row parity y mod 2, at address
+64 ((y mod 16) / 2) + (x / 8) / 2. Rows y and y + 1
+of a bilinear sample are always in different row-parity banks, and words
+x / 8 and (x + 1) / 8 are in different word-parity banks or are the same
+word. A lane therefore reads its four banks in each active cycle, which gives a
+256-bit read bus a lane.
+
+One set of 16 row tags serves all copies, because a fill writes all the
+copies. A tag holds the resident row, a valid bit and an error bit for a row
+fetched with an error.
+
+Stall
+~~~~~
+
+The tag check looks at the coordinates that enter the address stage, so a
+miss is known one cycle before the access. The miss is registered. In the
+next cycle the stall holds every lane register, the span queues and the read
+enables (A_MEN with A_REN) of every line-cache macro, and the pipeline behind
+the address stage takes a bubble. Fill writes are not held, because the fill
+is what ends the stall. No read is made from a row that is not resident.
+The stall is released when every row that the held group needs is resident,
+and the held group then makes its read. An RTL assertion checks that
+a miss in one cycle drops every lane enable and every line-cache read in the
+next.
+
+The rows of one group can collide in one slot only when two of its lanes are
+15 or more rows apart. The group is then split and served lane by lane, so no
+tile can deadlock the cache.
+
+Row loader
+~~~~~~~~~~
+
+The loader works one cell ahead of the walker. From the rows that the next
+cell needs, it prefetches at most one row a slot, and only into a slot
+whose resident row neither the current nor the next cell needs. Rows of the
+next cell that do not fit are left to demand misses. This rule keeps a cell taller than 16
+rows from evicting its own rows, which would stop sampling without ever
+showing a deadlock.
+
+A row is fetched as four 16-beat bursts of 128 bits. Beat b carries words
+2b and 2b + 1, which are written to the even-word and odd-word banks of the
+row's parity in all copies at once. Each write takes one cycle in which the
+lanes are held, so a row costs 64 cycles of sampling, interleaved with it,
+and the bus latency is hidden behind the current cell. A row that the walker
+needs before its fill is done stalls the lanes as a miss.
+
+The row tags are cleared at every accepted tile start, once the read master
+has no burst outstanding, and after a BIST run. A tile is done only when
+its last beat has left and no read burst is outstanding. A prefetched row of
+one tile therefore cannot land in the next, and a new frame is not sampled
+from rows of an old one.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The row-tag, prefetch, stall, fill and replay protocol is model-checked in
+Murphi before its RTL is written, at the smallest size at which requests
+collide. One model covers the messages between the walker, the loader and the
+read master, and one covers the tag and stall pipeline cycle by cycle. They
+check that no row is read before it is resident, that no row of an earlier
+tile is used, that fills complete in order, and that the walk keeps making
+progress. You run them with ``make model``, outside CI. A counterexample from
+either model becomes a bench test.
+
+Read master
+-----------
+
+The read master keeps up to four bursts outstanding on one ID and holds
+RREADY high, so the R channel can deliver a beat in each cycle. Fills take
+priority over height fetches.
+
+=============== ====== ============================= ======================
+Burst           Beats  Alignment                     Issued when
+=============== ====== ============================= ======================
+Row fill        16     256 bytes, from FRAME_BASE    The loader needs a row
+                       and FRAME_STRIDE
+Height          1 to 4 Ends at or before the next    The height stage's
+                       64-byte boundary, from        four-beat buffer can
+                       DEM_BASE and DEM_STRIDE       take the whole burst
+=============== ====== ============================= ======================
+
+A fill burst starts on a 256-byte boundary and a height burst does not pass a
+64-byte boundary, so no burst crosses a 4 KB boundary. The height stage
+drains one 32-bit word a cycle, which is why a height burst waits for room
+for all of its beats. A height burst delays a fill by at most four
+beats. Errors and RLAST checks follow the interface specification (Read
+errors).
+
+Clocks and modes
+----------------
+
+================ =============== ============== ===========================
+Clock            Port            Period         Domain
+================ =============== ============== ===========================
+Core             ``clk``         8.333 ns       Data path, read master,
+                                                stream, BIST
+Register         ``s_axil_aclk`` 16.666 ns      Register file
+JTAG             ``tck``         50 ns          TAP
+================ =============== ============== ===========================
+
+``s_axil_aclk`` is divided from the source of ``clk`` with rising edges
+aligned. The constraints give it exactly twice the period of ``clk``, because
+16.667 ns against 8.333 ns would leave the timer a 1 ps edge relationship.
+Paths between the two are timed as related clocks and carry levels that each
+side holds for at least one ``s_axil_aclk`` period, not a single ``clk``
+pulse. Paths between ``tck`` and the other clocks pass through two-flop
+synchronizers and are bounded by a maximum delay of one ``clk`` period, with
+clock latency ignored and hold not checked.
+
+====== ========== =============== ======== ==================================
+Mode   ``clk``    ``s_axil_aclk`` ``tck``  Held by case analysis
+====== ========== =============== ======== ==================================
+func   8.333 ns   16.666 ns       50 ns    scan_en 0, test_mode 0, trst_n 0,
+                                           BIST enable 0
+shift  40 ns      40 ns           50 ns    test_mode 1, trst_n 0
+bist   8.333 ns   16.666 ns       50 ns    scan_en 0, test_mode 0, BIST
+                                           enable 1
+jtag   8.333 ns   16.666 ns       50 ns    scan_en 0, test_mode 0, BIST
+                                           enable 0
+====== ========== =============== ======== ==================================
+
+In ``func`` the TAP is held in reset, as it is in flight. In ``jtag`` the TAP
+runs beside the functional logic, and in ``bist`` the BIST controller drives
+the macros' BIST ports at speed. The BIST enable is held at the output of its
+register, because the macros' Liberty has no arc through A_BIST_EN. In
+``shift`` scan_en is left free so that its tree is timed, and the flow's own
+constraints leave scan_en and test_mode free so that hold repair also covers
+the shift paths. Each mode defines all three clocks.
+
+Setup uncertainty is 250 ps and hold uncertainty 50 ps in all modes, with
+5% early and late derates on cells and nets. Setup is signed off at
+slow_1p08V_125C, and hold at slow_1p08V_125C and fast_1p32V_m40C.
+
+Resets
+------
+
+Each domain has its own active-low reset. ``rst_n`` and ``s_axil_aresetn``
+are sampled by a synchronizer in their own domain, so both their assertion
+and their release are synchronized, and they clear their registers
+synchronously. Where a register behind a clock gate is cleared synchronously,
+the clear also forces the gate open, because such a clear needs a clock
+edge. ``trst_n`` resets the TAP asynchronously, as IEEE 1149.1 requires. With
+test_mode high the synchronizers are bypassed and the resets come from the
+pins.
+
+Each synchronizer gives an early notice to the related domain before its own
+domain clears. While it sees the notice of ``rst_n``, the register file
+cancels PENDING, drops its start request and treats the core's acknowledge
+and busy as low. While it sees the notice of ``s_axil_aresetn``, the core
+treats the start request as low. A tile-start handshake that a reset cuts
+therefore ends with both sides at rest, and neither side sees a false
+acknowledge or a false DONE.
+
+The BIST request from the TAP is a four-phase level that resets to 0. After
+``rst_n`` the core accepts a request only after it has seen the request low,
+so a reset of either side alone does not start a run. The select and inject
+fields are captured by the core on the synchronized rising request, and the
+TAP captures the fail bits only while its synchronized done is high.
+
+The minimum lengths in the interface specification (Resets) are derived from
+the worst case of each step in sequence. A reset of ``rst_n`` alone counts in
+``clk`` cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - ``clk``
+   * - Arrival at any time and two synchronizer stages to the notice
+     - 3
+   * - Notice ahead of the clear, so that the register file has sampled it on
+       an ``s_axil_aclk`` edge and blocks the crossing
+     - 2
+   * - Clear through the clock gates (one edge to open the gate, one to clear
+       the registers behind it)
+     - 2
+   * - Cleared acknowledge and busy sampled by the register file before the
+       notice falls
+     - 2
+   * - Sum
+     - 9
+
+A reset of ``s_axil_aresetn`` alone counts in ``s_axil_aclk`` cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - ``s_axil_aclk``
+   * - Arrival at any time and two synchronizer stages to the notice
+     - 3
+   * - Notice ahead of the clear, so that the core has sampled it and treats
+       the start request as low
+     - 1
+   * - Clear through the clock gates
+     - 2
+   * - The core's dropped acknowledge sampled by the register file while it
+       is still cleared
+     - 1
+   * - Sum
+     - 7
+
+The minimum of ``rst_n`` is set at 16 ``clk`` cycles and that of
+``s_axil_aresetn`` at 8 ``s_axil_aclk`` cycles. Both leave room for a third
+synchronizer stage, should the MTBF at the fast corner need one, and both are
+133 ns, so one chip reset pulse that meets either meets both. ``rst_n`` keeps
+its larger margin because the interconnect and the correlator take it as
+their ARESETn. The handshake with ``tck`` needs no share of either minimum,
+because the core waits for the request to be seen low.
+
+Test
+----
+
+Memory BIST is a March C- controller in the core domain with one collar at
+each macro. The collar drives the macro's own BIST port, generates the solid
+and checkerboard backgrounds and compares the read data locally, so only the
+address, the operation and the background are broadcast. A collar's fail
+flag is sticky and is cleared when a run is accepted. Done rises only after
+the fail bits are final. The macros get no access in the cycle before and
+the cycle after A_BIST_EN changes, as their datasheet requires. One arbiter
+in the core domain takes tile starts and BIST starts, and a tile start wins
+when both arrive in one cycle.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and changes
+TDO on the falling edge of ``tck``. Its instructions and data registers are
+given in the interface specification (JTAG).
+
+Every register outside the TAP is a mux-D scan flop. Chains hold at most 600
+flops and do not mix clock domains. Clock gates are sg13g2_slgcp_1 with their
+test enable on scan_en, and test_mode bypasses the reset synchronizers. The
+scan ports are declared in the RTL and stitched by the flow. Their number is
+set at the first synthesis to the sum over the clock domains of
+ceil(flops / 550).
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6 : 1 with its long side north, at 52%
+utilization. Utilization counts the scan netlist's standard cells and the
+macros against the core.
+
+============================== ========== =================================
+Item                           Estimate   Basis
+============================== ========== =================================
+Standard cells                 0.65 mm2   32,000 cells as planned
+Macros                         1.321 mm2  8 x 512x64 (784.48 x 191.34 um),
+                                          256x48 (596.48 x 118.78 um),
+                                          256x32 (416.64 x 118.78 um)
+Core                           3.79 mm2   1.971 mm2 / 0.52
+Core outline                   2.46 x     1.6 : 1
+                               1.54 mm
+Die                            about 2.5  Core plus the boundary ring
+                               x 1.56 mm
+============================== ========== =================================
+
+These figures are the first estimate. The first synthesis replaces the cell
+area, and the outline is fixed at RTL freeze.
+
+::
+
+   north:  m_axi_ (AR, R)         clk  rst_n          m_axis_
+   +-------------------------------------------------------------------+
+   | s_axil_  register file,  height stage  projection  read master,   |
+   | irq      TAP, MBIST      256x32        256x48      loader, packer |
+   | JTAG                                                              |
+   +--------------------+---------------------------+------------------+
+   | LC0.0 pins south   | lane 0    row tags,       | LC1.0 pins south |
+   |   channel 0a       |           stall, setup,   |   channel 1a     |
+   | LC0.1 pins north   |           walker, fill    | LC1.1 pins north |
+   | LC0.2 pins south   |           pipeline        | LC1.2 pins south |
+   |   channel 0b       |                  lane 1   |   channel 1b     |
+   | LC0.3 pins north   |                           | LC1.3 pins north |
+   +--------------------+---------------------------+------------------+
+   south:              scan_in  scan_out  scan_en  test_mode
+
+Each lane's four 512x64 macros form a column against the west or east core
+edge. The macros have their pins on one long edge, so the two macros of a pair
+face each other across a pin channel, one in R0 and one mirrored in X. A
+channel holds the read-capture registers, BIST collars and input hold buffers
+of its pair, and each column has two channels. A column is 765 um of macros
+plus its channels.
+
+The spine between the columns is about 890 um wide (2.46 mm less two 784 um
+columns) and holds both lanes, the row tags and stall register, triangle
+setup, the edge walker and the fill pipeline. The north band holds the
+interfaces, the register file, the TAP and BIST controller, the projection
+unit and its two macros. Fill data runs from the north edge down the spine
+and into the four channels, and each lane's read data runs from its two
+channels into the spine. Channels and the spine are kept clear of other logic
+by placement blockages. Over the macros only Metal5 and TopMetal1 are free
+for routing.
+
+The macros are clocked ahead of the register tree by a fixed skew, chosen
+from the Liberty views. The skew helps both the read-data capture and the
+macros' input hold, and it is taken from the stall path's budget.
+
+Power grid
+----------
+
+The supplies are VDD and VSS. The grid has Metal1 follow-pin rails, Metal5
+horizontal straps, TopMetal1 vertical straps and a Metal5 macro grid that
+crosses each macro's Metal4 VDD!, VDDARRAY! and VSS! pins. TopMetal2 belongs
+to the chip grid, and the block has nothing on it.
+
+The chip grid feeds each rail through six taps along the block's length. For
+an outline of width W and height H, tap k (k = 1 to 6) lies at
+x = (k - 1/2) W / 6 on the rail's TopMetal1 strap nearest to y = 0.45 H for
+VDD and y = 0.55 H for VSS. The taps are the only feed points of the IR
+analysis.
+
+Static drop is linear in current, so 2% at 1.25 times the peak workload's
+power is 1.6% at the workload's own power, which is the sign-off limit. Strap
+and via widths are sized so that every segment and cut carries under 60% of
+the technology LEF's DC current density at 1.25 times the workload's
+currents. The 60% derate covers a 125 C junction over a 15-year powered
+life.
+
+The taps do not share the current equally, because the line-cache columns
+under taps 1, 2, 5 and 6 draw most of it. A resistive estimate of this
+floorplan gives the tap currents below at 1.25 times the workload. They are
+an estimate until the first IR run's current files replace them.
+
+====== ====== ====== ====== ====== ====== ======
+Tap    1      2      3      4      5      6
+====== ====== ====== ====== ====== ====== ======
+mA     20.1   18.1   14.2   14.1   17.9   19.9
+====== ====== ====== ====== ====== ====== ======
+
+The straps and via arrays near each tap are sized for 22 mA, 10% above the
+largest estimate. TopMetal1 allows 15 mA/um, or 9 mA/um after the derate,
+so a tap strap that carried the whole 22 mA in one direction would need
+2.44 um. Tap straps are therefore at least 2.5 um wide, above the layer's
+1.64 um minimum. Via arrays are sized by the same 60% rule from the LEF's
+cut-layer figures.
+
+The project's supply EM script checks every segment and cut, per layer and
+per tap, from the sign-off run's current files. The clock trunks of all three
+clocks, from each clock port to the first branching buffers, are routed at
+twice the minimum width, and the trunk script checks their average current
+(C V f from the extracted capacitance) against the same derated limit.
+
+Budgets
+-------
+
+The timing figures are from the slow Liberty views of the kit's macros and
+cells. The macro figures rest on the kit's abstract models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Item
+     - Budget
+     - Basis
+   * - 512x64 read capture
+     - 6.42 to 6.73 ns clock to A_DOUT at slow, 7.07 ns with the 5% derate.
+       The 8.333 ns period less 7.07 ns, 0.25 ns uncertainty and about
+       0.19 ns capture setup leaves about 0.8 ns for wire and skew.
+     - Capture register in the channel within about 100 um of the pins,
+       with nothing in between
+   * - 256x48 and 256x32 read capture
+     - 5.26 and 5.13 ns clock to A_DOUT at slow, which leaves over 2 ns
+     - Same rule
+   * - Macro input hold
+     - 0.85 to 1.08 ns at slow, 0.34 to 0.41 ns at fast
+     - Early macro clock, then hold buffers in the channels
+   * - Stall
+     - Registered miss to every lane enable and to the read enables of 8
+       macros about 1.1 mm away. A_MEN setup of 0.65 to 0.75 ns and the
+       early macro clock come off the period, which leaves about 6 ns for a
+       skew of 1 ns, against about 2.5 ns estimated for the buffered net.
+     - Tag store and stall register at the spine centre
+   * - Stepping loop
+     - One add of about 28 bits, the tag look-ahead and the miss register in
+       one cycle. About 7.5 ns remain after uncertainty, clock to output and
+       setup.
+     - Cannot be pipelined, because each cycle's coordinates depend on the
+       previous cycle's
+   * - Latency
+     - 10 cycles planned against 12, a margin of 2
+     - Stage table above, no fill pending and TREADY high
+   * - Throughput
+     - 1 pixel a lane a cycle with the rows resident, a cell every 32 cycles
+       at two lanes. A tile one cell wide needs two new posts a cell, 20
+       cycles of projection against 32 (21.3 at three lanes).
+     - Projection in 10 cycles a post or less, one span generator a lane
+   * - Fill
+     - 64 write cycles a row (1,024 bytes in 16-byte beats). A cell row of n
+       new frame rows costs 64 n cycles against 32 W of sampling at two
+       lanes. A demand miss adds the bus latency and at most four height
+       beats.
+     - Prefetch from the next cell's rows, demand miss as fallback
+   * - Cells
+     - 32,000 planned (table below)
+     - Counted at the first synthesis
+   * - Power
+     - About 100 mW at typical, of which line-cache reads are
+       8 x 68.9 pJ x 120 MHz = 66 mW at full duty (estimate)
+     - Liberty internal power
+   * - Current a rail
+     - 100 mW at 1.2 V is 83 mA, taken as 85 mA, and 105 mA at 1.25 times.
+       Six taps of 14 to 20 mA each, sized for 22 mA.
+     - Tap estimate above
+   * - Clock trunk
+     - Twice minimum width on Metal2 to Metal5 is 0.40 um, so 60% of
+       2 mA/um allows 0.48 mA. At 1.32 V that is about 3.0 pF of trunk for
+       ``clk``, 6.1 pF for ``s_axil_aclk`` and 18 pF for ``tck``.
+     - C V f against the derated limit
+   * - Scan
+     - 4,000 to 6,000 flops in 9 to 12 chains. Counting 550 a chain leaves
+       50 flops a chain for later changes before the 600 limit.
+     - Sum over domains of ceil(flops / 550)
+   * - Routing
+     - Metal1 to TopMetal1
+     - TopMetal2 is the chip grid
+
+============================== ===========
+Unit                           Cells
+============================== ===========
+Lanes                          2 x 4,000
+Projection unit                6,000
+Triangle setup and walker      3,000
+Read master and row loader     3,000
+Output packer                  2,000
+Registers and control          4,000
+BIST and TAP                   4,000
+Hold buffers and wrappers      2,000
+Total                          32,000
+============================== ===========
+
+The cell split is planned, not counted, and the first synthesis replaces
+it.
