@@ -15,7 +15,7 @@ Parameter       Default Meaning
 =============== ======= ===================================================
 ``LANES``       2       Pixel lanes, 2 or 3. Each lane owns four 512x64
                         line-cache macros.
-``SCAN_CHAINS`` 11      Scan chains. Set at the first synthesis to the sum
+``SCAN_CHAINS`` 14      Scan chains. Set at the first synthesis to the sum
                         over the clock domains of ceil(flops / 550).
 =============== ======= ===================================================
 

@@ -2,7 +2,7 @@
 
 module ellesmere_rect #(
   parameter int LANES = 2,
-  parameter int SCAN_CHAINS = 11
+  parameter int SCAN_CHAINS = 14
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -112,6 +112,8 @@ module rect_edge_walker #(
   assign all_done = &lane_done;
   assign row_advance = (active || padding) && all_done;
 
+  // Close an open group with pads when no record is waiting, so that every pixel of
+  // a taken cell leaves without the next cell, and restart the walk at lane 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -129,12 +131,13 @@ module rect_edge_walker #(
     end else if (row_advance) begin
       if (padding) begin
         padding <= 1'b0;
+        phase <= '0;
       end else begin
         row <= row + 3'd1;
         phase <= next_phase;
         if (row == 3'd7) begin
           active <= 1'b0;
-          padding <= last && (next_phase != 2'd0);
+          padding <= (last || !cell_valid) && (next_phase != 2'd0);
         end
       end
     end

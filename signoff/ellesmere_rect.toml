@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/ellesmere_rect.v"
-odb = "build/flow/final/ellesmere_rect.odb"
-gds = "build/flow/final/ellesmere_rect.gds"
+synth = "build/flow/results/1_synth.v"
+odb = "build/flow/results/6_final.odb"
+gds = "build/flow/results/6_final.gds"
 
 # Kit memories
 [[macro]]

@@ -1,0 +1,27 @@
+# ellesmere_rect
+
+SIGNOFF_CONFIG := signoff/ellesmere_rect.toml
+SIGNOFF_THREADS ?= 8
+
+.PHONY: all test bench mutants early model ci
+
+all: place
+
+include flow/flow.mk
+
+# Testbench on the RTL, with mutants
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/test
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/bench
+
+# Constraints and taps on the placed database
+early: $(RESULTS)/4_4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_4_place.odb -j $(SIGNOFF_THREADS) --out build/signoff/early
+
+# Row protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+ci: test place early check_floorplan check_floorplan_broken
