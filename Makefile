@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/ellesmere_rect.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test bench mutants early model ci
+.PHONY: all test bench mutants early model ci unit-bench bench-lanes3 model-selftest
 
 all: place
 
@@ -25,3 +25,13 @@ model:
 	$(MAKE) -C model/murphi
 
 ci: test place early check_floorplan check_floorplan_broken
+
+# Own benches outside sign-off
+unit-bench:
+	scripts/bench.sh unit
+
+bench-lanes3:
+	scripts/bench.sh lanes3
+
+model-selftest:
+	scripts/bench.sh model

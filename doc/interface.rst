@@ -47,7 +47,8 @@ AXI4 read master (``clk``)
 The master issues INCR bursts of full 128-bit beats on a single ID, so
 ARID, ARSIZE and ARBURST are not present and take their AXI4 default values
 (ID 0, 16 bytes a beat, INCR) at the interconnect. Up to four bursts are
-outstanding. RREADY is high whenever ``rst_n`` is released.
+outstanding. RREADY is high from the eighth ``clk`` cycle after ``rst_n``
+rises.
 
 =================== === ===== =============================================
 Port                Dir Width Description
@@ -181,7 +182,7 @@ A post's image coordinates are signed Q12.12 (24 bits, range -2048 to
 
 The post is invalid when w' <= 0, or when either quotient lies outside
 -2048 < q < 2048. An invalid post is stored with u = -2048.0 (0x800000),
-which no valid post can take. A cell with an invalid corner post is
+which no valid post can take, and v = 0. A cell with an invalid corner post is
 invalid.
 
 Gradients and pixel coordinates
@@ -194,12 +195,12 @@ triangle A (x + y < 8: NW, NE, SW) and triangle B (x + y >= 8: NE, SW, SE).
 
 The gradients are exact and signed Q12.15 (28 bits):
 
-=========== ======================== ========================
-Triangle    x gradient               y gradient
-=========== ======================== ========================
-A           (u\ :sub:`NE` - u\ :sub:`NW`) / 8  (u\ :sub:`SW` - u\ :sub:`NW`) / 8
-B           (u\ :sub:`SE` - u\ :sub:`SW`) / 8  (u\ :sub:`SE` - u\ :sub:`NE`) / 8
-=========== ======================== ========================
+=========== =================================== ===================================
+Triangle    x gradient                          y gradient
+=========== =================================== ===================================
+A           (u\ :sub:`NE` - u\ :sub:`NW`) / 8   (u\ :sub:`SW` - u\ :sub:`NW`) / 8
+B           (u\ :sub:`SE` - u\ :sub:`SW`) / 8   (u\ :sub:`SE` - u\ :sub:`NE`) / 8
+=========== =================================== ===================================
 
 and the same for v. A pixel's coordinates are exact in Q12.15:
 
@@ -258,7 +259,9 @@ Offset  Name              Access Fields
 0x04    ``CTRL``          WO     bit 0 START: write 1 to request a tile
 0x08    ``STATUS``        RO/W1C bit 0 BUSY (RO), bit 1 PENDING (RO),
                                  bit 2 DONE (W1C), bit 3 RERR (W1C),
-                                 bit 4 BIST_BUSY (RO)
+                                 bit 4 BIST_BUSY (RO, a BIST request
+                                 taken and not yet done, also while it
+                                 waits behind a tile)
 0x0C    ``IRQ_ENABLE``    RW     bit 2 DONE, bit 3 RERR
 0x10    ``FILL``          RW, S  bits 7:0
 0x14    ``TILE_SIZE``     RW, S  bits 7:0 W, bits 15:8 H (cells)
@@ -304,8 +307,10 @@ Read errors
 A beat with RRESP other than OKAY sets RERR. A frame row with any such beat
 is marked as fetched with an error, and every pixel whose neighbourhood
 reads it takes ``FILL``. A height beat with an error makes its eight posts
-invalid. The tile runs to the end and sends all of its beats. RLAST that
-does not match the burst length is also reported as RERR.
+invalid. The tile runs to the end and sends all of its beats. A row keeps
+its error mark until its slot is filled again, and a later fetch without an
+error clears it. Bursts are counted by their own beat count, so an RLAST that
+does not match the burst length sets RERR and marks no data.
 
 Meeting requests
 ----------------
@@ -351,24 +356,37 @@ Reset              Effect alone                                 Minimum
                                                                 asynchronous
 ================== ============================================ ==========
 
+Within four cycles of its domain's clock after a reset input falls, every
+valid and ready output of that domain is low, and it stays low while the
+input is low. A tile ended by ``rst_n`` does not set DONE. The DONE of a
+tile that was running during ``s_axil_aresetn`` is never set. A tile start
+that meets ``s_axil_aresetn`` is either accepted whole or cancelled. The TAP
+reset is asynchronous, so the clear path from ``trst_n`` to ``tdo`` and
+``tdo_en`` is the one path from an input port to an output port. A
+``trst_n`` that arrives within three ``clk`` cycles of the Update-DR that
+raised start can still let that run begin, because the request has already
+crossed.
+
 The interconnect, the correlator and the AXI4-Lite master are reset with
-the interface that they share with the block.
+the interface that they share with the block. Because clearing is
+synchronous, a VALID output of the block can stay high for up to four cycles
+after its reset input falls, while its partner is already in reset.
 
 JTAG
 ----
 
 The instruction register has four bits and captures 0b0001.
 
-=============== ====== ===== ===============================================
-Instruction     Code   Bits  Data register
-=============== ====== ===== ===============================================
-``IDCODE``      0b0001 32    0x1E5C0001, selected after Test-Logic-Reset
-``MBIST_CTRL``  0b1000 12    bit 0 start, bit 1 inject error, bits 11:2
-                             macro select
-``MBIST_STATUS`` 0b1001 12   bit 0 busy, bit 1 done, bits 11:2 fail, one a
-                             macro
-``BYPASS``      0b1111 1     Any code not listed selects BYPASS
-=============== ====== ===== ===============================================
+================ ====== ===== ==============================================
+Instruction      Code   Bits  Data register
+================ ====== ===== ==============================================
+``IDCODE``       0b0001 32    0x1E5C0001, selected after Test-Logic-Reset
+``MBIST_CTRL``   0b1000 12    bit 0 start, bit 1 inject error, bits 11:2
+                              macro select
+``MBIST_STATUS`` 0b1001 12    bit 0 busy, bit 1 done, bits 11:2 fail, one a
+                              macro
+``BYPASS``       0b1111 1     Any code not listed selects BYPASS
+================ ====== ===== ==============================================
 
 Macro select and fail bits are numbered as follows: 0 the height stage,
 1 the previous-row buffer, then 2 + 4 l + k for macro k of lane l's line

@@ -52,8 +52,17 @@ module rect_output_packer #(
     total = {1'b0, position};
     for (int k = 0; k < LANES; k++) begin
       if (present[k]) begin
-        merged[(4'(position) + 4'(k))*8 +: 8] = pixels[k*8 +: 8];
         total = total + 4'd1;
+      end
+    end
+
+    // Write each byte by a constant index, because Yosys loses variable
+    // part-select writes made inside this loop
+    for (int b = 0; b < 16; b++) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (present[k] && 4'(b) == 4'(position) + 4'(k)) begin
+          merged[b*8 +: 8] = pixels[k*8 +: 8];
+        end
       end
     end
   end

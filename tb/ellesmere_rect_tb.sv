@@ -1,0 +1,1244 @@
+// Rectifier top-level testbench
+
+module ellesmere_rect_tb;
+  import rect_model_pkg::*;
+  import rect_bench_pkg::*;
+
+  // Lane count of this build, checked against the length of MBIST_STATUS
+  parameter int LANES = 2;
+  localparam int SCAN_CHAINS = 11;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // Ports must be quiet from this many edges after a reset input falls. The interface gives
+  // no such latency, so the bench allows a two-stage synchronizer, its notice and one register.
+  localparam int RESET_SETTLE_EDGES = 4;
+
+  logic clk = 1'b0;
+  logic s_axil_aclk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic s_axil_aresetn = 1'b0;
+  logic trst_n = 1'b0;
+
+  logic [31:0] m_axi_araddr;
+  logic [7:0] m_axi_arlen;
+  logic m_axi_arvalid;
+  logic m_axi_arready;
+  logic [127:0] m_axi_rdata;
+  logic [1:0] m_axi_rresp;
+  logic m_axi_rlast;
+  logic m_axi_rvalid;
+  logic m_axi_rready;
+
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tuser;
+  logic m_axis_tlast;
+  logic m_axis_tvalid;
+  logic m_axis_tready;
+
+  logic [7:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [7:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  logic irq;
+
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+  logic tdo_en;
+
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+
+  real period_ns = 8.333;
+  string test_name = "workload";
+  string run_name;
+  int seed = 1;
+  int failures = 0;
+  int design_lanes = 0;
+  int status_length = 0;
+  longint clk_cycle = 0;
+
+`ifdef BENCH_SET_LANES
+  ellesmere_rect #(.LANES(LANES)) dut (.*);
+`else
+  ellesmere_rect dut (.*);
+`endif
+
+  rect_axi_memory u_memory (
+    .clk(clk),
+    .rst_n(rst_n),
+    .araddr(m_axi_araddr),
+    .arlen(m_axi_arlen),
+    .arvalid(m_axi_arvalid),
+    .arready(m_axi_arready),
+    .rdata(m_axi_rdata),
+    .rresp(m_axi_rresp),
+    .rlast(m_axi_rlast),
+    .rvalid(m_axi_rvalid),
+    .rready(m_axi_rready)
+  );
+
+  rect_stream_sink u_sink (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tdata(m_axis_tdata),
+    .tuser(m_axis_tuser),
+    .tlast(m_axis_tlast),
+    .tvalid(m_axis_tvalid),
+    .tready(m_axis_tready)
+  );
+
+  function automatic void fail(string text);
+    failures++;
+    $display("BENCH FAIL %s: %s (%0t)", run_name, text, $time);
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    if (!condition)
+      fail(text);
+  endfunction
+
+  // Both clocks from one process, s_axil_aclk rising with every other clk edge
+  initial begin
+    real half;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half = period_ns / 2.0;
+    forever begin
+      clk = 1'b1;
+      s_axil_aclk = ~s_axil_aclk;
+      #(half);
+      clk = 1'b0;
+      #(half);
+    end
+  end
+
+  // TCK at 20 MHz with its own phase
+  initial begin
+    #(13.7);
+    forever #25 tck = ~tck;
+  end
+
+  always @(posedge clk)
+    clk_cycle++;
+
+  // Outputs quiet while a domain is in reset
+  int core_reset_edges = 0;
+  int lite_reset_edges = 0;
+  int core_run_edges = 0;
+
+  always @(posedge clk) begin
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+    core_run_edges = rst_n ? core_run_edges + 1 : 0;
+    if (core_reset_edges > RESET_SETTLE_EDGES) begin
+      if (m_axi_arvalid || m_axi_rready || m_axis_tvalid)
+        fail($sformatf("core port active in reset: ARVALID=%0b RREADY=%0b TVALID=%0b",
+                       m_axi_arvalid, m_axi_rready, m_axis_tvalid));
+    end
+    if (core_run_edges > 8 && !m_axi_rready)
+      fail("RREADY low with rst_n released");
+  end
+
+  always @(posedge s_axil_aclk) begin
+    lite_reset_edges = s_axil_aresetn ? 0 : lite_reset_edges + 1;
+    if (lite_reset_edges > RESET_SETTLE_EDGES) begin
+      if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid || irq)
+        fail("AXI4-Lite port active or irq high in reset");
+    end
+  end
+
+  // AXI4-Lite handshakes as the slave sees them at the clock edge
+  int lite_aw_count = 0;
+  int lite_w_count = 0;
+  int lite_b_count = 0;
+  int lite_ar_count = 0;
+  int lite_r_count = 0;
+  logic [1:0] lite_b_response;
+  logic [31:0] lite_r_data;
+  logic [1:0] lite_r_response;
+
+  always @(posedge s_axil_aclk) begin
+    if (s_axil_awvalid && s_axil_awready)
+      lite_aw_count++;
+    if (s_axil_wvalid && s_axil_wready)
+      lite_w_count++;
+    if (s_axil_bvalid && s_axil_bready) begin
+      lite_b_count++;
+      lite_b_response = s_axil_bresp;
+    end
+    if (s_axil_arvalid && s_axil_arready)
+      lite_ar_count++;
+    if (s_axil_rvalid && s_axil_rready) begin
+      lite_r_count++;
+      lite_r_data = s_axil_rdata;
+      lite_r_response = s_axil_rresp;
+    end
+  end
+
+  // AXI4-Lite master
+  task automatic lite_write(input logic [7:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output logic [1:0] response);
+    int address_count;
+    int data_count;
+    int response_count;
+    address_count = lite_aw_count;
+    data_count = lite_w_count;
+    response_count = lite_b_count;
+    s_axil_awaddr <= address;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata <= data;
+    s_axil_wstrb <= strobe;
+    s_axil_wvalid <= 1'b1;
+    s_axil_bready <= 1'b1;
+    fork
+      begin
+        wait (lite_aw_count > address_count);
+        s_axil_awvalid <= 1'b0;
+      end
+      begin
+        wait (lite_w_count > data_count);
+        s_axil_wvalid <= 1'b0;
+      end
+    join
+    wait (lite_b_count > response_count);
+    response = lite_b_response;
+    s_axil_bready <= 1'b0;
+  endtask
+
+  task automatic lite_read(input logic [7:0] address, output logic [31:0] data,
+                           output logic [1:0] response);
+    int address_count;
+    int data_count;
+    address_count = lite_ar_count;
+    data_count = lite_r_count;
+    s_axil_araddr <= address;
+    s_axil_arvalid <= 1'b1;
+    s_axil_rready <= 1'b1;
+    wait (lite_ar_count > address_count);
+    s_axil_arvalid <= 1'b0;
+    wait (lite_r_count > data_count);
+    data = lite_r_data;
+    response = lite_r_response;
+    s_axil_rready <= 1'b0;
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    lite_write(address, data, 4'hF, response);
+    check(response == 2'b00, $sformatf("write to 0x%02h answered %0d", address, response));
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    lite_read(address, data, response);
+    check(response == 2'b00, $sformatf("read of 0x%02h answered %0d", address, response));
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    read_register(address, data);
+    check(data == expected, $sformatf("register 0x%02h reads 0x%08h, expected 0x%08h", address,
+                                      data, expected));
+  endtask
+
+  // Tile programming
+  task automatic program_tile(const ref tile_t tile);
+    write_register(REG_FILL, tile.fill);
+    write_register(REG_TILE_SIZE, {16'h0, 8'(tile.height), 8'(tile.width)});
+    write_register(REG_FRAME_BASE, 32'(tile.frame_base));
+    write_register(REG_FRAME_STRIDE, 32'(tile.frame_stride));
+    write_register(REG_FRAME_ROWS, tile.frame_rows);
+    write_register(REG_DEM_BASE, 32'(tile.dem_base));
+    write_register(REG_DEM_STRIDE, 32'(tile.dem_stride));
+    for (int k = 0; k < 12; k++)
+      write_register(REG_POSE0 + 8'(4 * k), 32'(tile.pose[k]) & 32'hFFFFFF);
+  endtask
+
+  // Queue the expected stream and request the tile
+  task automatic start_tile(const ref tile_t tile, output tile_summary_t summary);
+    beat_t beats [$];
+    expected_beats(tile, memory, beats, summary);
+    u_sink.expect_tile(tile, beats);
+    allowed.push_back(tile);
+    $display("[%0t] %s: tile %s, %0d beats, %0d sampled, %0d filled, %0d invalid posts",
+             $time, run_name, tile_text(tile), summary.beats, summary.sampled, summary.filled,
+             summary.invalid_posts);
+    write_register(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic wait_idle(input longint limit_cycles);
+    logic [31:0] status;
+    longint start;
+    start = clk_cycle;
+    forever begin
+      read_register(REG_STATUS, status);
+      if (!status[STATUS_BUSY] && !status[STATUS_PENDING])
+        break;
+      if (clk_cycle - start > limit_cycles) begin
+        fail($sformatf("tile still busy after %0d cycles, STATUS 0x%02h", limit_cycles, status));
+        break;
+      end
+      repeat (16) @(posedge clk);
+    end
+  endtask
+
+  // Wait for the stream to drain, then check DONE and clear it
+  task automatic finish_tile(input longint limit_cycles, input bit expect_error);
+    logic [31:0] status;
+    wait_idle(limit_cycles);
+    check(u_sink.expected.size() == 0,
+          $sformatf("%0d expected beats never arrived", u_sink.expected.size()));
+    read_register(REG_STATUS, status);
+    check(status[STATUS_DONE], $sformatf("DONE not set at the end of the tile, STATUS 0x%02h", status));
+    check(status[STATUS_RERR] == expect_error,
+          $sformatf("RERR is %0b, expected %0b", status[STATUS_RERR], expect_error));
+    write_register(REG_STATUS, 32'h0000_000C);
+  endtask
+
+  task automatic run_tile(const ref tile_t tile, input longint limit_cycles);
+    tile_summary_t summary;
+    program_tile(tile);
+    start_tile(tile, summary);
+    finish_tile(limit_cycles, summary.read_error_expected);
+  endtask
+
+  // JTAG driver: TMS and TDI change on the falling edge, TDO is read on the rising edge
+  bit tdo_en_seen;
+
+  task automatic jtag_clock(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+    tdo_en_seen = tdo_en;
+  endtask
+
+  task automatic jtag_reset();
+    bit unused;
+    repeat (5) jtag_clock(1'b1, 1'b0, unused);
+    jtag_clock(1'b0, 1'b0, unused);
+  endtask
+
+  // From Run-Test/Idle back to Run-Test/Idle through Update
+  task automatic jtag_shift(input bit instruction, input int length, input logic [127:0] data_in,
+                            output logic [127:0] data_out);
+    bit bit_out;
+    jtag_clock(1'b1, 1'b0, bit_out);
+    if (instruction)
+      jtag_clock(1'b1, 1'b0, bit_out);
+    jtag_clock(1'b0, 1'b0, bit_out);
+    jtag_clock(1'b0, 1'b0, bit_out);
+    data_out = '0;
+    for (int k = 0; k < length; k++) begin
+      jtag_clock(k == length - 1, data_in[k], bit_out);
+      data_out[k] = bit_out;
+      check(tdo_en_seen, $sformatf("TDO_EN low in shift bit %0d", k));
+    end
+    jtag_clock(1'b1, 1'b0, bit_out);
+    jtag_clock(1'b0, 1'b0, bit_out);
+    check(!tdo_en, "TDO_EN high in Run-Test/Idle");
+  endtask
+
+  task automatic jtag_instruction(input logic [3:0] code, output logic [3:0] captured);
+    logic [127:0] data_out;
+    jtag_shift(1'b1, 4, 128'(code), data_out);
+    captured = data_out[3:0];
+  endtask
+
+  task automatic jtag_data(input int length, input logic [63:0] data_in,
+                           output logic [63:0] data_out);
+    logic [127:0] wide;
+    jtag_shift(1'b0, length, 128'(data_in), wide);
+    data_out = wide[63:0];
+  endtask
+
+  // Length of a data register, from a marker pushed through zeros
+  task automatic jtag_length(input logic [3:0] code, output int length);
+    logic [3:0] captured;
+    logic [127:0] data_out;
+    jtag_instruction(code, captured);
+    jtag_shift(1'b0, 128, 128'h1 << 64, data_out);
+    length = -1;
+    for (int k = 64; k < 128; k++)
+      if (data_out[k] && length < 0)
+        length = k - 64;
+  endtask
+
+  task automatic measure_lanes();
+    jtag_reset();
+    jtag_length(IR_MBIST_STATUS, status_length);
+    design_lanes = (status_length - 4) / 4;
+    $display("[%0t] %s: MBIST_STATUS is %0d bits, so the design has %0d lanes", $time, run_name,
+             status_length, design_lanes);
+    check(status_length == 12 || status_length == 16,
+          $sformatf("MBIST_STATUS length %0d", status_length));
+    check(design_lanes == LANES, $sformatf("design has %0d lanes, bench built for %0d",
+                                           design_lanes, LANES));
+  endtask
+
+  // Memory BIST through the TAP
+  task automatic bist_request(input logic [13:0] select, input bit inject, input bit start);
+    logic [3:0] captured;
+    logic [63:0] data_out;
+    jtag_instruction(IR_MBIST_CTRL, captured);
+    jtag_data(status_length, {select, inject, start}, data_out);
+  endtask
+
+  task automatic bist_status(output logic [15:0] status);
+    logic [3:0] captured;
+    logic [63:0] data_out;
+    jtag_instruction(IR_MBIST_STATUS, captured);
+    jtag_data(status_length, 64'h0, data_out);
+    status = data_out[15:0];
+  endtask
+
+  // Wait until a run is accepted and done, then compare the fail bits
+  task automatic bist_finish(input logic [13:0] expected_fail, input longint limit_cycles,
+                             input string name);
+    logic [15:0] status;
+    longint start;
+    bit accepted;
+    int macros;
+    logic [13:0] mask;
+    macros = status_length - 2;
+    mask = 14'((1 << macros) - 1);
+    start = clk_cycle;
+    accepted = 1'b0;
+    forever begin
+      bist_status(status);
+      if (status[0] || !status[1])
+        accepted = 1'b1;
+      if (accepted && status[1] && !status[0])
+        break;
+      if (clk_cycle - start > limit_cycles) begin
+        fail($sformatf("%s: BIST not done after %0d cycles, MBIST_STATUS 0x%04h", name,
+                       limit_cycles, status));
+        return;
+      end
+    end
+    check((status[15:2] & mask) == (expected_fail & mask),
+          $sformatf("%s: BIST fail bits 0x%04h, expected 0x%04h", name, status[15:2] & mask,
+                    expected_fail & mask));
+    $display("[%0t] %s: %s done after %0d cycles, fail bits 0x%04h", $time, run_name, name,
+             clk_cycle - start, status[15:2] & mask);
+  endtask
+
+  task automatic bist_run(input logic [13:0] select, input bit inject, input string name);
+    bist_request(select, inject, 1'b1);
+    bist_finish(inject ? select : 14'h0, 400000, name);
+    bist_request(select, inject, 1'b0);
+  endtask
+
+  // Reset pulses of the minimum lengths
+  task automatic pulse_core_reset();
+    @(posedge clk);
+    #(1);
+    rst_n = 1'b0;
+    void'(u_sink.flush());
+    repeat (16) @(posedge clk);
+    #(1);
+    rst_n = 1'b1;
+  endtask
+
+  // Drive every channel while in reset, which no transfer may take
+  task automatic pulse_lite_reset();
+    @(posedge s_axil_aclk);
+    #(1);
+    s_axil_aresetn = 1'b0;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_arvalid = 1'b1;
+    s_axil_awaddr = REG_FILL;
+    s_axil_araddr = REG_ID;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    repeat (8) @(posedge s_axil_aclk);
+    #(1);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    s_axil_aresetn = 1'b1;
+  endtask
+
+  task automatic pulse_tap_reset();
+    #(3.1);
+    trst_n = 1'b0;
+    #(50);
+    trst_n = 1'b1;
+  endtask
+
+  // Scenes
+  function automatic tile_t workload_tile();
+    tile_t tile;
+    tile = new_tile();
+    tile.fill = 8'h11;
+    tile.width = 32;
+    tile.height = 8;
+    tile.frame_base = 32'h0;
+    tile.frame_stride = 1024;
+    tile.frame_rows = 96;
+    tile.dem_base = 32'h180000;
+    tile.dem_stride = 80;
+    nadir_pose(tile, 8, 8, 200 * 8192, 10 * 8192, 330, 48);
+    return tile;
+  endfunction
+
+  function automatic tile_t oblique_tile(int width, int height, int salt);
+    tile_t tile;
+    tile = new_tile();
+    tile.fill = 8'h77;
+    tile.width = width;
+    tile.height = height;
+    tile.frame_base = 32'h0;
+    tile.frame_stride = 1024;
+    tile.frame_rows = 300;
+    tile.dem_base = 32'h180000 + 32'h1000 * salt;
+    tile.dem_stride = ((2 * (width + 1) + 15) / 16) * 16;
+    oblique_pose(tile, 100 + 20 * salt, 20, 900, 48);
+    return tile;
+  endfunction
+
+  // Peak workload
+  task automatic test_workload();
+    tile_t tile;
+    logic [31:0] busy;
+    logic [31:0] stall;
+    logic [31:0] fills;
+    logic [31:0] beats;
+    int bursts_before;
+    tile = workload_tile();
+    make_frame(tile.frame_base, tile.frame_stride, tile.frame_rows, 3);
+    make_terrain(tile, 40, 15, 5);
+    u_memory.latency = 10;
+    u_memory.latency_spread = 6;
+    bursts_before = u_memory.fill_bursts;
+    run_tile(tile, 200000);
+    read_register(REG_PERF_BUSY, busy);
+    read_register(REG_PERF_STALL, stall);
+    read_register(REG_PERF_FILLS, fills);
+    read_register(REG_PERF_BEATS, beats);
+    check(beats == 8 * tile.width * tile.height,
+          $sformatf("PERF_BEATS %0d, expected %0d", beats, 8 * tile.width * tile.height));
+    check(4 * fills == u_memory.fill_bursts - bursts_before,
+          $sformatf("PERF_FILLS %0d against %0d row bursts", fills,
+                    u_memory.fill_bursts - bursts_before));
+    $display("[%0t] %s: busy %0d cycles, stall %0d, rows fetched %0d, beats %0d, %0.3f pixels a lane a busy cycle",
+             $time, run_name, busy, stall, fills, beats,
+             real'(8 * beats) / real'(design_lanes * busy));
+    check(u_sink.tiles_seen == 1, "workload tile not seen");
+    $display("FIGURE cycles %0d", busy);
+    if (fills > 0)
+      $display("FIGURE stall_cycles_per_row %0.1f", real'(stall) / real'(fills));
+    else
+      fail("workload fetched no frame row");
+  endtask
+
+  // Pixels a lane a cycle from the last row beat to TLAST
+  task automatic measure_resident(const ref tile_t tile, output real rate);
+    longint from_cycle;
+    int first;
+    longint first_cycle;
+    int count;
+    u_sink.beat_cycles.delete();
+    run_tile(tile, 100000);
+    from_cycle = u_memory.last_fill_beat_cycle + 4;
+    first = -1;
+    foreach (u_sink.beat_cycles[k])
+      if (first < 0 && u_sink.beat_cycles[k] > from_cycle)
+        first = k;
+    if (first < 0 || u_sink.tlast_cycle <= u_sink.beat_cycles[first] + 16) begin
+      fail("no resident window after the last row fill");
+      rate = 0.0;
+      return;
+    end
+    first_cycle = u_sink.beat_cycles[first];
+    count = u_sink.beat_cycles.size() - 1 - first;
+    rate = real'(8 * count) / real'(design_lanes * (u_sink.tlast_cycle - first_cycle));
+    $display("[%0t] %s: %0d beats in %0d cycles after the last fill, %0.4f pixels a lane a cycle",
+             $time, run_name, count, u_sink.tlast_cycle - first_cycle, rate);
+  endtask
+
+  task automatic test_resident();
+    tile_t tile;
+    real wide;
+    real narrow;
+    measure_lanes();
+    make_frame(0, 1024, 64, 7);
+    tile = new_tile();
+    tile.width = 32;
+    tile.height = 1;
+    tile.frame_rows = 64;
+    tile.dem_base = 32'h180000;
+    tile.dem_stride = 80;
+    nadir_pose(tile, 8, 8, 300 * 8192, 20 * 8192, 400, 24);
+    make_terrain(tile, 20, 4, 9);
+    measure_resident(tile, wide);
+
+    // One cell wide, with the map turned so that every cell reads the same rows
+    tile.width = 1;
+    tile.height = 32;
+    tile.dem_base = 32'h190000;
+    tile.dem_stride = 16;
+    rotated_pose(tile, 100, 20);
+    make_terrain(tile, 20, 4, 11);
+    measure_resident(tile, narrow);
+    $display("FIGURE resident_px_per_lane_cycle %0.4f", wide < narrow ? wide : narrow);
+  endtask
+
+  // Tallest cell in rows and widest row spread within one lane group
+  int tallest = 0;
+  int widest_group = 0;
+
+  task automatic report_steepness(const ref tile_t tile);
+    post_t posts [];
+    bit row_errors [];
+    tile_summary_t summary;
+    int cells_over;
+    summary = '{default: 0};
+    project_tile(tile, memory, posts, summary);
+    mark_row_errors(tile, memory, row_errors);
+    cells_over = 0;
+    for (int j = 0; j < tile.height; j++)
+      for (int i = 0; i < tile.width; i++) begin
+        cell_t record;
+        record = make_cell(tile, posts, i, j);
+        if (record.row_last - record.row_first + 1 > 16)
+          cells_over++;
+        if (record.row_last - record.row_first + 1 > tallest)
+          tallest = record.row_last - record.row_first + 1;
+        for (int k = 0; k + design_lanes <= 64; k += design_lanes) begin
+          int low;
+          int high;
+          low = 1 << 20;
+          high = -(1 << 20);
+          for (int lane = 0; lane < design_lanes; lane++) begin
+            pixel_t pixel;
+            pixel = sample_pixel(tile, memory, record, row_errors, (k + lane) % 8, (k + lane) / 8);
+            if (pixel.sampled) begin
+              if (pixel.row < low) low = pixel.row;
+              if (pixel.row > high) high = pixel.row;
+            end
+          end
+          if (high - low > widest_group)
+            widest_group = high - low;
+        end
+      end
+    $display("[%0t] %s: %0d cells need more than 16 rows, tallest %0d, widest group %0d rows apart",
+             $time, run_name, cells_over, tallest, widest_group);
+  endtask
+
+  // Steep slopes with cells taller than the cache and slot collisions inside a group
+  task automatic test_steep();
+    tile_t tile;
+    make_frame(0, 1024, 640, 13);
+    tile = new_tile();
+    tile.fill = 8'h3C;
+    tile.frame_rows = 640;
+    tile.dem_base = 32'h180000;
+    tile.dem_stride = 16;
+    // Heights alternate by 128 without perspective, so neighbouring pixels lie exactly
+    // 16 rows apart and the two lanes of a group need one slot
+    tile.width = 1;
+    tile.height = 1;
+    tile.pose = '{8 * 8192, 0, -100, 300 * 8192, 0, 8 * 8192, -8192, 300 * 8192, 0, 0, 0, 8192};
+    for (int j = 0; j <= tile.height; j++)
+      for (int i = 0; i <= tile.width; i++)
+        memory.write_height(post_address(tile, i, j), (i + j) % 2 ? 64 : -64);
+    report_steepness(tile);
+    run_tile(tile, 400000);
+
+    tile.width = 3;
+    tile.height = 1;
+    tile.dem_base = 32'h181000;
+    tile.pose = '{8 * 8192, 0, -3000, 300 * 8192, 0, 8 * 8192, -4096, 300 * 8192, 0, 0, -1, 8192};
+    make_terrain(tile, 30, 40, 17);
+    report_steepness(tile);
+    run_tile(tile, 400000);
+    check(tallest > 16 && widest_group >= 16,
+          $sformatf("steep scenes too gentle: %0d rows a cell, groups %0d rows apart", tallest, widest_group));
+  endtask
+
+  // Frame and tile edges, invalid posts, narrow tiles and awkward DEM addresses
+  task automatic test_edges();
+    tile_t tile;
+    make_frame(32'h100000, 1024, 40, 19);
+    tile = new_tile();
+    tile.fill = 8'hE7;
+    tile.width = 34;
+    tile.height = 2;
+    tile.frame_base = 32'h100000;
+    tile.frame_rows = 40;
+    tile.dem_base = 32'h1FE0;
+    tile.dem_stride = 4096;
+
+    // Samples at u = -0.5 and 1023.5, v = rows - 1.5 and rows - 0.5
+    nadir_pose(tile, 64, 8, -528384, 249856, 0, 0);
+    flat_terrain(tile);
+    memory.write_height(post_address(tile, 5, 1), 9000);
+    run_tile(tile, 100000);
+
+    // Samples at u = 1022.9
+    nadir_pose(tile, 64, 8, -533299, 249856, 0, 0);
+    run_tile(tile, 100000);
+
+    // Narrow tiles over rough terrain
+    make_frame(0, 1024, 300, 21);
+    tile = oblique_tile(1, 3, 1);
+    make_terrain(tile, 60, 20, 23);
+    run_tile(tile, 100000);
+    tile = oblique_tile(2, 3, 2);
+    make_terrain(tile, 60, 20, 25);
+    run_tile(tile, 100000);
+
+    // DEM that ends at the end of the bench memory
+    tile = oblique_tile(1, 1, 3);
+    tile.dem_stride = 16;
+    tile.dem_base = MEMORY_BYTES - 32;
+    make_terrain(tile, 60, 20, 27);
+    run_tile(tile, 100000);
+  endtask
+
+  task automatic test_backpressure();
+    tile_t tile;
+    make_frame(0, 1024, 300, 29);
+    tile = oblique_tile(12, 4, 1);
+    make_terrain(tile, 50, 25, 31);
+    u_sink.ready_percent = 45;
+    u_memory.gap_percent = 20;
+    u_memory.arready_percent = 60;
+    u_memory.latency_spread = 20;
+    run_tile(tile, 300000);
+    u_sink.ready_percent = 85;
+    tile = workload_tile();
+    tile.width = 8;
+    tile.height = 3;
+    make_frame(tile.frame_base, tile.frame_stride, tile.frame_rows, 33);
+    make_terrain(tile, 40, 15, 35);
+    run_tile(tile, 300000);
+  endtask
+
+  // Register file, shadowing, PENDING and zero-size tiles
+  task automatic test_shadow();
+    tile_t first;
+    tile_t second;
+    tile_t third;
+    tile_summary_t summary;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit write_done;
+    logic [7:0] unmapped [7] = '{8'h2C, 8'h30, 8'h3C, 8'h70, 8'h7C, 8'h90, 8'hFC};
+    int base;
+
+    // Identity and field widths
+    expect_register(REG_ID, 32'h45520001);
+    write_register(REG_FRAME_BASE, 32'hFFFF_FFFF);
+    expect_register(REG_FRAME_BASE, 32'hFFFF_FF00);
+    write_register(REG_FRAME_STRIDE, 32'hFFFF_FFFF);
+    expect_register(REG_FRAME_STRIDE, 32'h000F_FF00);
+    write_register(REG_FRAME_ROWS, 32'hFFFF_FFFF);
+    expect_register(REG_FRAME_ROWS, 32'h0000_0FFF);
+    write_register(REG_DEM_BASE, 32'hFFFF_FFFF);
+    expect_register(REG_DEM_BASE, 32'hFFFF_FFF0);
+    write_register(REG_DEM_STRIDE, 32'hFFFF_FFFF);
+    expect_register(REG_DEM_STRIDE, 32'h0000_FFF0);
+    write_register(REG_TILE_SIZE, 32'hFFFF_FFFF);
+    expect_register(REG_TILE_SIZE, 32'h0000_FFFF);
+    write_register(REG_FILL, 32'hFFFF_FFFF);
+    expect_register(REG_FILL, 32'h0000_00FF);
+    write_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_ENABLE, 32'h0000_000C);
+    write_register(REG_IRQ_ENABLE, 32'h0);
+    write_register(REG_POSE0 + 8'd4, 32'h0080_0000);
+    expect_register(REG_POSE0 + 8'd4, 32'hFF80_0000);
+    write_register(REG_POSE0 + 8'd4, 32'h0012_3456);
+    lite_write(REG_POSE0 + 8'd4, 32'h00AB_CDEF, 4'b0010, response);
+    expect_register(REG_POSE0 + 8'd4, 32'h0012_CD56);
+    expect_register(REG_STATUS, 32'h0);
+
+    // Unmapped addresses
+    foreach (unmapped[k]) begin
+      logic [7:0] address;
+      address = unmapped[k];
+      lite_write(address, 32'hFFFF_FFFF, 4'hF, response);
+      check(response == 2'b10, $sformatf("write to unmapped 0x%02h answered %0d", address, response));
+      lite_read(address, data, response);
+      check(response == 2'b10, $sformatf("read of unmapped 0x%02h answered %0d", address, response));
+    end
+    expect_register(REG_FILL, 32'h0000_00FF);
+
+    // Mid-tile writes go to the next tile
+    make_frame(0, 1024, 300, 37);
+    first = oblique_tile(10, 3, 1);
+    make_terrain(first, 50, 20, 39);
+    second = oblique_tile(6, 2, 2);
+    second.fill = 8'h99;
+    make_terrain(second, 50, 20, 41);
+    program_tile(first);
+    base = u_sink.beats_seen;
+    start_tile(first, summary);
+    wait (u_sink.beats_seen >= base + 20);
+    program_tile(second);
+    finish_tile(200000, 1'b0);
+    start_tile(second, summary);
+
+    // Held write: START while busy sets PENDING, a shadowed write waits for the copy
+    wait (u_sink.beats_seen >= base + 8 * 10 * 3 + 10);
+    begin
+      beat_t beats [$];
+      tile_summary_t pending_summary;
+      expected_beats(second, memory, beats, pending_summary);
+      u_sink.expect_tile(second, beats);
+    end
+    write_register(REG_CTRL, 32'h1);
+    read_register(REG_STATUS, data);
+    check(data[STATUS_PENDING] && data[STATUS_BUSY],
+          $sformatf("STATUS 0x%02h after START during a tile", data));
+    write_register(REG_CTRL, 32'h1);
+    third = second;
+    third.fill = 8'h42;
+    write_done = 1'b0;
+    fork
+      begin
+        write_register(REG_FILL, third.fill);
+        write_done = 1'b1;
+      end
+      begin
+        int pending_reads;
+        pending_reads = 0;
+        forever begin
+          read_register(REG_STATUS, data);
+          if (!data[STATUS_PENDING])
+            break;
+          pending_reads++;
+          check(!write_done, "shadowed write completed while PENDING");
+        end
+        check(pending_reads > 0, "PENDING cleared queued the held write could be seen");
+      end
+    join
+
+    // The pending tile still has the old FILL, then one more start uses the new one
+    finish_tile(200000, 1'b0);
+    check(u_sink.tiles_seen == 3, $sformatf("%0d tiles seen, expected 3", u_sink.tiles_seen));
+    start_tile(third, summary);
+    finish_tile(200000, 1'b0);
+
+    // Zero-size tiles send nothing and set DONE
+    third.width = 0;
+    program_tile(third);
+    start_tile(third, summary);
+    finish_tile(20000, 1'b0);
+    third.width = 3;
+    third.height = 0;
+    program_tile(third);
+    start_tile(third, summary);
+    finish_tile(20000, 1'b0);
+
+    // Interrupt on DONE, cleared by writing one
+    third.height = 2;
+    program_tile(third);
+    write_register(REG_IRQ_ENABLE, 32'h4);
+    start_tile(third, summary);
+    wait_idle(20000);
+    repeat (4) @(posedge s_axil_aclk);
+    check(irq, "irq low with DONE set and enabled");
+    write_register(REG_STATUS, 32'h4);
+    repeat (2) @(posedge s_axil_aclk);
+    check(!irq, "irq high after DONE was cleared");
+    check(u_sink.tiles_seen == 5, $sformatf("%0d tiles seen, expected 5", u_sink.tiles_seen));
+  endtask
+
+  // AXI read errors on frame rows and on heights
+  task automatic test_rerr();
+    tile_t tile;
+    tile_summary_t summary;
+    logic [31:0] status;
+    tile = workload_tile();
+    tile.width = 12;
+    tile.height = 4;
+    make_frame(tile.frame_base, tile.frame_stride, tile.frame_rows, 43);
+    make_terrain(tile, 40, 15, 45);
+    memory.add_error(tile.frame_base + 20 * tile.frame_stride + 512, tile.frame_base + 20 * tile.frame_stride + 513);
+    memory.add_error(tile.dem_base + 2 * tile.dem_stride + 16, tile.dem_base + 2 * tile.dem_stride + 17);
+    write_register(REG_IRQ_ENABLE, 32'h8);
+    program_tile(tile);
+    start_tile(tile, summary);
+    check(summary.error_pixels > 0 && summary.height_error_posts > 0, "scene has no error pixels");
+    wait_idle(200000);
+    check(u_sink.expected.size() == 0, "beats missing after read errors");
+    read_register(REG_STATUS, status);
+    check(status[STATUS_RERR] && status[STATUS_DONE], $sformatf("STATUS 0x%02h after read errors", status));
+    check(irq, "irq low with RERR set and enabled");
+    $display("[%0t] %s: %0d error beats, %0d pixels took FILL for a bad row, %0d posts lost their heights",
+             $time, run_name, u_memory.error_beats, summary.error_pixels, summary.height_error_posts);
+    write_register(REG_STATUS, 32'h8);
+    repeat (2) @(posedge s_axil_aclk);
+    check(!irq, "irq high after RERR was cleared");
+    write_register(REG_STATUS, 32'h4);
+
+    // A frame row error only, on the second bank word
+    memory.clear_errors();
+    memory.add_error(tile.frame_base + 30 * tile.frame_stride + 1008, tile.frame_base + 30 * tile.frame_stride + 1009);
+    run_tile(tile, 200000);
+
+    // Clean tile afterwards
+    memory.clear_errors();
+    run_tile(tile, 200000);
+  endtask
+
+  // New frame content at the same address
+  task automatic test_newframe();
+    tile_t tile;
+    tile = workload_tile();
+    tile.width = 6;
+    tile.height = 3;
+    make_frame(tile.frame_base, tile.frame_stride, tile.frame_rows, 47);
+    make_terrain(tile, 40, 15, 49);
+    run_tile(tile, 100000);
+    make_frame(tile.frame_base, tile.frame_stride, tile.frame_rows, 51);
+    run_tile(tile, 100000);
+  endtask
+
+  // Each reset alone and together, at its minimum length
+  task automatic test_resets();
+    tile_t tile;
+    tile_t single;
+    tile_summary_t summary;
+    logic [31:0] data;
+    logic [15:0] bist;
+    logic [63:0] data_out;
+    int base;
+    bit unused;
+
+    measure_lanes();
+    tile = workload_tile();
+    tile.width = 8;
+    tile.height = 3;
+    make_frame(tile.frame_base, tile.frame_stride, tile.frame_rows, 53);
+    make_terrain(tile, 40, 15, 55);
+    single = tile;
+    single.width = 1;
+    single.height = 1;
+    single.dem_base = 32'h1A0000;
+    make_terrain(single, 40, 15, 57);
+
+    // rst_n alone in mid-tile with a start pending
+    program_tile(tile);
+    base = u_sink.beats_seen;
+    start_tile(tile, summary);
+    wait (u_sink.beats_seen >= base + 40 && u_memory.outstanding > 0);
+    write_register(REG_CTRL, 32'h1);
+    pulse_core_reset();
+    read_register(REG_STATUS, data);
+    check(!data[STATUS_PENDING], $sformatf("STATUS 0x%02h in the first access after rst_n", data));
+    repeat (64) @(posedge clk);
+    read_register(REG_STATUS, data);
+    check(!data[STATUS_BUSY] && !data[STATUS_PENDING] && !data[STATUS_BIST_BUSY],
+          $sformatf("STATUS 0x%02h after rst_n", data));
+    expect_register(REG_TILE_SIZE, {16'h0, 8'(tile.height), 8'(tile.width)});
+    expect_register(REG_DEM_BASE, 32'(tile.dem_base));
+    check(u_memory.fill_bursts + u_memory.height_bursts > 0, "no reads queued the reset");
+    write_register(REG_STATUS, 32'hC);
+    run_tile(tile, 200000);
+    check(u_sink.tiles_seen == 1, $sformatf("%0d tiles seen after rst_n, expected 1", u_sink.tiles_seen));
+
+    // s_axil_aresetn alone in mid-tile, which the tile outlives without setting DONE
+    base = u_sink.beats_seen;
+    start_tile(tile, summary);
+    wait (u_sink.beats_seen >= base + 60);
+    pulse_lite_reset();
+    read_register(REG_ID, data);
+    check(data == 32'h45520001, $sformatf("ID 0x%08h in the first access after s_axil_aresetn", data));
+    read_register(REG_STATUS, data);
+    check(!data[STATUS_BIST_BUSY] && !data[STATUS_PENDING], $sformatf("STATUS 0x%02h after s_axil_aresetn", data));
+    expect_register(REG_TILE_SIZE, 32'h0);
+    expect_register(REG_IRQ_ENABLE, 32'h0);
+    expect_register(REG_FILL, 32'h0);
+    wait_idle(200000);
+    check(u_sink.expected.size() == 0, "tile did not finish after s_axil_aresetn");
+    read_register(REG_STATUS, data);
+    check(data[3:0] == 4'h0, $sformatf("STATUS 0x%02h after the tile that outlived s_axil_aresetn", data));
+    check(!irq, "irq high after s_axil_aresetn");
+
+    // trst_n alone in mid-tile, then a TAP access at once
+    program_tile(tile);
+    base = u_sink.beats_seen;
+    start_tile(tile, summary);
+    wait (u_sink.beats_seen >= base + 100);
+    pulse_tap_reset();
+    jtag_clock(1'b0, 1'b0, unused);
+    jtag_data(32, 64'h0, data_out);
+    check(data_out[31:0] == 32'h1E5C0001, $sformatf("IDCODE 0x%08h after trst_n", data_out[31:0]));
+    finish_tile(200000, 1'b0);
+    bist_status(bist);
+    check(!bist[0], $sformatf("MBIST_STATUS 0x%04h busy after trst_n", bist));
+
+    // No reset alone starts a BIST run
+    repeat (100) @(posedge clk);
+    read_register(REG_STATUS, data);
+    check(!data[STATUS_BIST_BUSY], "BIST started by a reset");
+    bist_status(bist);
+    check(!bist[0], $sformatf("MBIST_STATUS 0x%04h busy after the resets", bist));
+
+    // Resets in each cycle of a start handshake
+    for (int offset = 0; offset < 8; offset++) begin
+      program_tile(single);
+      start_tile(single, summary);
+      repeat (offset) @(posedge clk);
+      if (offset % 2 == 0) begin
+        pulse_core_reset();
+      end else begin
+        int queued;
+        queued = u_sink.expected.size();
+        pulse_lite_reset();
+        wait_idle(20000);
+        repeat (32) @(posedge clk);
+        if (u_sink.expected.size() == queued) begin
+          void'(u_sink.flush());
+          $display("[%0t] %s: start at offset %0d was cancelled by s_axil_aresetn", $time, run_name, offset);
+        end
+        program_tile(single);
+      end
+      repeat (40) @(posedge clk);
+      read_register(REG_STATUS, data);
+      check(!data[STATUS_BUSY] && !data[STATUS_PENDING],
+            $sformatf("STATUS 0x%02h after a reset at offset %0d", data, offset));
+      check(u_sink.expected.size() == 0, $sformatf("tile half sent after a reset at offset %0d", offset));
+      write_register(REG_STATUS, 32'hC);
+      run_tile(single, 20000);
+    end
+
+    // All three together in mid-tile
+    program_tile(tile);
+    start_tile(tile, summary);
+    wait (u_sink.expected.size() < 100);
+    fork
+      pulse_core_reset();
+      pulse_lite_reset();
+      pulse_tap_reset();
+    join
+    jtag_clock(1'b0, 1'b0, unused);
+    jtag_data(32, 64'h0, data_out);
+    check(data_out[31:0] == 32'h1E5C0001, "IDCODE after all resets");
+    expect_register(REG_TILE_SIZE, 32'h0);
+    run_tile(tile, 200000);
+    read_register(REG_STATUS, data);
+    check(!data[STATUS_BIST_BUSY], "BIST started after all resets");
+  endtask
+
+  task automatic test_jtag();
+    logic [3:0] captured;
+    logic [63:0] data_out;
+    int length;
+    tile_t tile;
+    tile_summary_t summary;
+
+    jtag_reset();
+    jtag_data(32, 64'h0, data_out);
+    check(data_out[31:0] == 32'h1E5C0001, $sformatf("IDCODE after Test-Logic-Reset 0x%08h", data_out[31:0]));
+    jtag_instruction(IR_BYPASS, captured);
+    check(captured == 4'b0001, $sformatf("IR captured 0b%04b", captured));
+    jtag_data(16, 64'hA5C3, data_out);
+    check(data_out[15:0] == 16'h4B86, $sformatf("BYPASS shifted 0x%04h", data_out[15:0]));
+    jtag_instruction(4'b0101, captured);
+    check(captured == 4'b0001, $sformatf("IR captured 0b%04b", captured));
+    jtag_length(4'b0110, length);
+    check(length == 1, $sformatf("unlisted code gives a %0d-bit register", length));
+    jtag_length(IR_IDCODE, length);
+    check(length == 32, $sformatf("IDCODE register is %0d bits", length));
+    jtag_instruction(IR_IDCODE, captured);
+    jtag_data(32, 64'h0, data_out);
+    check(data_out[31:0] == 32'h1E5C0001, "IDCODE by instruction");
+    measure_lanes();
+    jtag_length(IR_MBIST_CTRL, length);
+    check(length == status_length, $sformatf("MBIST_CTRL is %0d bits", length));
+
+    // TAP beside a running tile whose posts all lie behind the camera
+    tile = workload_tile();
+    tile.width = 8;
+    tile.height = 8;
+    tile.pose[11] = -1;
+    program_tile(tile);
+    start_tile(tile, summary);
+    repeat (20) @(posedge clk);
+    jtag_reset();
+    jtag_data(32, 64'h0, data_out);
+    check(data_out[31:0] == 32'h1E5C0001, "IDCODE read during a tile");
+    finish_tile(20000, 1'b0);
+  endtask
+
+  task automatic test_bist();
+    logic [13:0] every;
+    logic [13:0] subset;
+    logic [31:0] data;
+    tile_t tile;
+    tile_summary_t summary;
+    measure_lanes();
+    every = 14'((1 << (status_length - 2)) - 1);
+
+    // Every macro passes
+    fork
+      bist_run(every, 1'b0, "all macros");
+      begin
+        do
+          read_register(REG_STATUS, data);
+        while (!data[STATUS_BIST_BUSY] && u_sink.cycle < 60000);
+        check(data[STATUS_BIST_BUSY], "BIST_BUSY never seen");
+      end
+    join
+
+    // Select and inject change in the Update-DR that raises start, then trst_n alone
+    // lets the run finish and starts none
+    subset = 14'b10_0000_0110_0101 & every;
+    bist_request(every, 1'b0, 1'b0);
+    bist_request(subset, 1'b1, 1'b1);
+    do
+      read_register(REG_STATUS, data);
+    while (!data[STATUS_BIST_BUSY] && u_sink.cycle < 400000);
+    pulse_tap_reset();
+    do
+      read_register(REG_STATUS, data);
+    while (data[STATUS_BIST_BUSY] && u_sink.cycle < 400000);
+    repeat (200) @(posedge clk);
+    read_register(REG_STATUS, data);
+    check(!data[STATUS_BIST_BUSY], "BIST restarted after trst_n");
+    begin
+      logic [15:0] status;
+      bit unused;
+      jtag_clock(1'b0, 1'b0, unused);
+      bist_status(status);
+      check(status[1:0] == 2'b10 && (status[15:2] & every) == subset,
+            $sformatf("MBIST_STATUS 0x%04h after an injected run that outlived trst_n, fail bits expected 0x%04h",
+                      status, subset));
+    end
+
+    // rst_n alone ends a run, and the raised request does not start another
+    bist_request(every, 1'b0, 1'b1);
+    do
+      read_register(REG_STATUS, data);
+    while (!data[STATUS_BIST_BUSY] && u_sink.cycle < 400000);
+    pulse_core_reset();
+    repeat (64) @(posedge clk);
+    read_register(REG_STATUS, data);
+    check(!data[STATUS_BIST_BUSY], "BIST still busy or restarted after rst_n");
+    repeat (400) @(posedge clk);
+    read_register(REG_STATUS, data);
+    check(!data[STATUS_BIST_BUSY], "BIST started after rst_n by a request raised before it");
+    bist_request(every, 1'b0, 1'b0);
+
+    // Tile start and BIST start close together, swept over a few cycles
+    make_frame(0, 1024, 96, 59);
+    tile = workload_tile();
+    tile.width = 2;
+    tile.height = 1;
+    make_terrain(tile, 40, 15, 61);
+    program_tile(tile);
+    for (int offset = 0; offset < 2; offset++) begin
+      logic [3:0] captured;
+      logic [63:0] data_out;
+      bit unused;
+      jtag_instruction(IR_MBIST_CTRL, captured);
+
+      // Shift the request up to Exit1-DR, then Update-DR lines up with START
+      jtag_clock(1'b1, 1'b0, unused);
+      jtag_clock(1'b0, 1'b0, unused);
+      jtag_clock(1'b0, 1'b0, unused);
+      for (int k = 0; k < status_length; k++)
+        jtag_clock(k == status_length - 1, k == 0 || k == 2, unused);
+      fork
+        begin
+          jtag_clock(1'b1, 1'b0, unused);
+          jtag_clock(1'b0, 1'b0, unused);
+        end
+        begin
+          #(40.0 + offset * 25.0);
+          start_tile(tile, summary);
+        end
+      join
+      bist_finish(14'h0, 100000, $sformatf("BIST beside a tile start at offset %0d", offset));
+      finish_tile(100000, 1'b0);
+      bist_request(14'h1, 1'b0, 1'b0);
+    end
+    check(u_sink.tiles_seen == 2, $sformatf("%0d tiles seen, expected 2", u_sink.tiles_seen));
+  endtask
+
+  // Watchdog
+  initial begin
+    longint limit_ns;
+    limit_ns = 4000000;
+    void'($value$plusargs("limit_ns=%d", limit_ns));
+    #(limit_ns);
+    $display("BENCH FAIL %s: watchdog after %0d ns", run_name, limit_ns);
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    run_name = $sformatf("test=%s", test_name);
+    u_memory.verbose = $test$plusargs("verbose");
+    u_sink.run_name = run_name;
+    memory = new(MEMORY_BYTES);
+    design_lanes = LANES;
+    status_length = 4 + 4 * LANES;
+    $display("[%0t] %s: seed %0d, clk period %0.3f ns", $time, run_name, seed, period_ns);
+
+    // Hold every reset well past its minimum length
+    #(400);
+    trst_n = 1'b1;
+    s_axil_aresetn = 1'b1;
+    rst_n = 1'b1;
+    repeat (20) @(posedge clk);
+
+    case (test_name)
+      "workload": test_workload();
+      "resident": test_resident();
+      "steep": test_steep();
+      "edges": test_edges();
+      "backpressure": test_backpressure();
+      "shadow": test_shadow();
+      "rerr": test_rerr();
+      "newframe": test_newframe();
+      "resets": test_resets();
+      "jtag": test_jtag();
+      "bist": test_bist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (50) @(posedge clk);
+    failures += u_memory.failures + u_sink.failures;
+    check(u_sink.expected.size() == 0, $sformatf("%0d beats still expected at the end", u_sink.expected.size()));
+    $display("[%0t] %s: %0d beats checked, %0d tiles, %0d row bursts, %0d height bursts, at most %0d bursts outstanding",
+             $time, run_name, u_sink.beats_seen, u_sink.tiles_seen, u_memory.fill_bursts,
+             u_memory.height_bursts, u_memory.most_outstanding);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d failures", run_name, failures);
+    $finish;
+  end
+
+endmodule
