@@ -15,6 +15,7 @@
     "rtl/rect_mbist_collar.sv",
     "rtl/rect_mbist_controller.sv",
     "rtl/rect_output_packer.sv",
+    "rtl/rect_pair_select.sv",
     "rtl/rect_prev_row.sv",
     "rtl/rect_projection.sv",
     "rtl/rect_read_master.sv",

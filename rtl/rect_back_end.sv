@@ -330,7 +330,9 @@ module rect_back_end #(
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic [35:0] bank_address;
-    logic [255:0] capture_data;
+    logic [2:0] read_byte;
+    logic read_word_parity;
+    logic [1:0][15:0] pair_pixels;
 
     rect_lane u_lane (
       .clk(lane_clock),
@@ -359,7 +361,9 @@ module rect_back_end #(
       .address_cell_end(address_cell_end[k]),
       .bank_address(bank_address),
       .row_error(lane_error[k]),
-      .capture_data(capture_data),
+      .read_byte(read_byte),
+      .read_word_parity(read_word_parity),
+      .pair_pixels(pair_pixels),
       .fill_value(tile_fill),
       .pixel_valid(pixel_valid[k]),
       .pixel_present(pixel_present[k]),
@@ -372,7 +376,9 @@ module rect_back_end #(
       .rst_n(rst_n),
       .read(lane_read[k]),
       .read_address(bank_address),
-      .capture_data(capture_data),
+      .read_byte(read_byte),
+      .read_word_parity(read_word_parity),
+      .pair_pixels(pair_pixels),
       .write(fill_write),
       .write_parity(fill_write_parity),
       .write_address(fill_write_address),

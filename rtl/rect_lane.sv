@@ -37,7 +37,9 @@ module rect_lane (
   input  logic row_error,
 
   // Captured line-cache words
-  input  logic [255:0] capture_data,
+  output logic [2:0] read_byte,
+  output logic read_word_parity,
+  input  logic [1:0][15:0] pair_pixels,
   input  logic [7:0] fill_value,
 
   output logic pixel_valid,
@@ -94,8 +96,6 @@ module rect_lane (
   logic read_present;
   logic read_fill;
   logic read_tile_end;
-  logic [2:0] read_byte;
-  logic read_word_parity;
   logic read_row_parity;
   logic [7:0] read_fraction_x;
   logic [7:0] read_fraction_y;
@@ -104,15 +104,12 @@ module rect_lane (
   logic capture_present;
   logic capture_fill;
   logic capture_tile_end;
-  logic [2:0] capture_byte;
-  logic capture_word_parity;
   logic capture_row_parity;
   logic [7:0] capture_fraction_x;
   logic [7:0] capture_fraction_y;
 
-  logic [63:0] bank_data [4];
-  logic [127:0] upper_pair;
-  logic [127:0] lower_pair;
+  logic [15:0] upper_pair;
+  logic [15:0] lower_pair;
   logic [7:0] p00;
   logic [7:0] p10;
   logic [7:0] p01;
@@ -254,33 +251,18 @@ module rect_lane (
     capture_present <= read_present;
     capture_fill <= read_fill;
     capture_tile_end <= read_tile_end;
-    capture_byte <= read_byte;
-    capture_word_parity <= read_word_parity;
     capture_row_parity <= read_row_parity;
     capture_fraction_x <= read_fraction_x;
     capture_fraction_y <= read_fraction_y;
   end
 
   // Select the 2 x 2 neighbourhood
-  for (genvar k = 0; k < 4; k++) begin : g_bank
-    assign bank_data[k] = capture_data[k*64 +: 64];
-  end
-
-  always_comb begin
-    logic [63:0] first_word;
-    logic [63:0] second_word;
-    first_word = capture_word_parity ? bank_data[{!capture_row_parity, 1'b1}] : bank_data[{!capture_row_parity, 1'b0}];
-    second_word = capture_word_parity ? bank_data[{!capture_row_parity, 1'b0}] : bank_data[{!capture_row_parity, 1'b1}];
-    lower_pair = {second_word, first_word};
-    first_word = capture_word_parity ? bank_data[{capture_row_parity, 1'b1}] : bank_data[{capture_row_parity, 1'b0}];
-    second_word = capture_word_parity ? bank_data[{capture_row_parity, 1'b0}] : bank_data[{capture_row_parity, 1'b1}];
-    upper_pair = {second_word, first_word};
-  end
-
-  assign p00 = upper_pair[{1'b0, capture_byte, 3'b000} +: 8];
-  assign p10 = upper_pair[{1'b0, capture_byte, 3'b000} + 7'd8 +: 8];
-  assign p01 = lower_pair[{1'b0, capture_byte, 3'b000} +: 8];
-  assign p11 = lower_pair[{1'b0, capture_byte, 3'b000} + 7'd8 +: 8];
+  assign upper_pair = pair_pixels[capture_row_parity];
+  assign lower_pair = pair_pixels[!capture_row_parity];
+  assign p00 = upper_pair[7:0];
+  assign p10 = upper_pair[15:8];
+  assign p01 = lower_pair[7:0];
+  assign p11 = lower_pair[15:8];
 
   rect_bilinear u_bilinear (
     .clk(clk),

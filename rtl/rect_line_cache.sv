@@ -7,7 +7,9 @@ module rect_line_cache (
   // Lane reads, bank k = 2 * row parity + word parity
   input  logic read,
   input  logic [35:0] read_address,
-  output logic [255:0] capture_data,
+  input  logic [2:0] read_byte,
+  input  logic read_word_parity,
+  output logic [1:0][15:0] pair_pixels,
 
   // Fill writes, even word in bits 63:0
   input  logic write,
@@ -49,10 +51,16 @@ module rect_line_cache (
       .bist_fail(bist_fail[k])
     );
 
-    // Capture right at the macro outputs. A_DOUT holds between reads, so a lane
-    // served early in a split group still presents its words when the group leaves.
-    always_ff @(posedge clk) begin
-      capture_data[k*64 +: 64] <= read_data[k];
+    // Select the pixel pair of this row parity in the channel
+    if (k % 2 == 0) begin : g_pair
+      rect_pair_select u_pair (
+        .clk(clk),
+        .even_word(read_data[k]),
+        .odd_word(read_data[k + 1]),
+        .read_byte(read_byte),
+        .read_word_parity(read_word_parity),
+        .pair(pair_pixels[k / 2])
+      );
     end
   end
 
