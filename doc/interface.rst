@@ -247,8 +247,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Reserved bits read as 0 and
-ignore writes. An address that is not listed answers SLVERR and changes
-nothing. The pose and tile registers are shadowed: software writes a next
+ignore writes. An address that is not listed answers SLVERR, reads as 0
+and changes nothing. The pose and tile registers are shadowed: software writes a next
 copy, and the core takes the whole copy when it accepts a tile start, so a
 write during a tile only affects later tiles.
 

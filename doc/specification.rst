@@ -88,6 +88,12 @@ span generator and can take a new span in any cycle. At three lanes the lanes
 together need about 1.8 spans a cycle, which a single shared generator could
 not supply.
 
+At three lanes a group can span a cell boundary. When a cell ends with a
+group still open and no next cell record is waiting, or the cell is the
+tile's last, the walker pads the remaining lanes with empty pixels and
+starts the next cell at lane 0. The stream order is unchanged, because the
+packer skips the padded lanes.
+
 Lanes and output
 ~~~~~~~~~~~~~~~~
 
@@ -130,6 +136,10 @@ to 3 only if a lane costs more than 12,800 cells and the two-lane build is at
 least that far below 32,000 cells. With lanes of about 4,000 cells as
 planned, the rule keeps LANES at 2.
 
+The first synthesis (run ``synth-1`` in the run records) gave 49,753 cells
+at two lanes and 59,504 at three, without ABC buffers. The rule gives
+0.555 at two lanes and 0.859 + 0.4 = 1.259 at three, so LANES is 2.
+
 Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
 
@@ -148,8 +158,10 @@ parity (x / 8) mod 2 and row parity y mod 2, at address
 64 ((y mod 16) / 2) + (x / 8) / 2. Rows y and y + 1
 of a bilinear sample are always in different row-parity banks, and words
 x / 8 and (x + 1) / 8 are in different word-parity banks or are the same
-word. A lane therefore reads its four banks in each active cycle, which gives a
-256-bit read bus a lane.
+word. A lane therefore reads its four banks in each active cycle. The two
+banks of one row parity face each other across a channel, where their words
+are captured and pixels x and x + 1 are selected beside the macros, so only
+16 bits a row parity run from a channel to its lane in the spine.
 
 One set of 16 row tags serves all copies, because a fill writes all the
 copies. A tag holds the resident row, a valid bit and an error bit for a row
@@ -169,19 +181,40 @@ and the held group then makes its read. An RTL assertion checks that
 a miss in one cycle drops every lane enable and every line-cache read in the
 next.
 
-The rows of one group can collide in one slot only when two of its lanes are
-15 or more rows apart. The group is then split and served lane by lane, so no
-tile can deadlock the cache.
+The rows of one group collide in one slot when the lower rows of two lanes
+differ by d with d mod 16 in {0, 1, 15} and d not in {0, 1, -1}, which
+needs lanes 15 or more rows apart. Such a group always misses first. It is
+then served lane by lane, lowest lane first, one lane a cycle once that
+lane's rows are resident, and it leaves with its last lane. The words of
+the lanes served earlier stay on A_DOUT, which holds between reads.
+
+The held group is checked again in every held cycle, also in cycles held
+only by a fill write or a full output. The stall event that PERF_STALL
+counts is a cycle in which a group is in the step or address stage and the
+lanes are held by the tags or by a fill write. Output back-pressure is not
+counted.
 
 Row loader
 ~~~~~~~~~~
 
-The loader works one cell ahead of the walker. From the rows that the next
-cell needs, it prefetches at most one row a slot, and only into a slot
-whose resident row neither the current nor the next cell needs. Rows of the
-next cell that do not fit are left to demand misses. This rule keeps a cell taller than 16
-rows from evicting its own rows, which would stop sampling without ever
-showing a deadlock.
+Each slot is invalid, pending a row, or valid with a row and its error
+bit. A slot turns pending when the loader decides to fetch into it, before
+the burst is issued, so its old tag no longer hits while the new row's
+beats overwrite it. It turns valid in the cycle of the 64th beat's write.
+At most one fill is pending a slot.
+
+Demand comes only from the held group, one row at a time, lowest lane's
+lower row first, and goes ahead of prefetch. It evicts the slot's row
+without a range check, and waits while the slot is pending another row.
+
+The loader prefetches for the next cell of the same tile, one row at a
+time, from the next cell's first row to its last. It skips a row that is
+resident or pending, a slot that is pending, and a slot whose valid row lies
+in the current or the next cell's range. The current cell is the oldest cell
+with a group that has not yet passed the address stage, so the rows of a
+held group are protected too. Rows of the next cell that do not fit are
+left to demand misses. This keeps a cell taller than 16 rows from evicting
+its own rows, which would stop sampling without ever showing a deadlock.
 
 A row is fetched as four 16-beat bursts of 128 bits. Beat b carries words
 2b and 2b + 1, which are written to the even-word and odd-word banks of the
@@ -200,13 +233,31 @@ Protocol models
 ~~~~~~~~~~~~~~~
 
 The row-tag, prefetch, stall, fill and replay protocol is model-checked in
-Murphi before its RTL is written, at the smallest size at which requests
-collide. One model covers the messages between the walker, the loader and the
+Murphi at two lanes, four slots and rows 0 to 4, which is the smallest size
+at which two rows of one group share a slot and a cell is taller than the
+cache. One model covers the messages between the walker, the loader and the
 read master, and one covers the tag and stall pipeline cycle by cycle. They
 check that no row is read before it is resident, that no row of an earlier
-tile is used, that fills complete in order, and that the walk keeps making
-progress. You run them with ``make model``, outside CI. A counterexample from
-either model becomes a bench test.
+tile is used, that fills complete in order, and that a held group keeps
+making progress (a bound on bursts and idle cycles while it waits). You run
+them with ``make model``, outside CI, in about 70 s. ``make -C model/murphi
+plan`` runs the protocol of the first draft, and each of its two
+counterexamples must appear.
+
+The models found two faults in the first draft, and the rules above carry
+both fixes:
+
+* A slot kept its tag until the last beat of its next fill, so a group that
+  hit on the old row read words of the new one. The tag is now dropped when
+  the fill is decided.
+* Prefetch protected only the walker's cell and the next one, so a held
+  group of an older cell lost its row to a prefetch in the cycle it was
+  released. The current cell is now the oldest one with an unread group.
+
+The models leave out pixel data, real sizes (two beats a row, four slots),
+bus latency beyond one idle cycle in the pipeline model, height bursts,
+read errors, output back-pressure and tile boundaries in the pipeline model.
+The steep run of the testbench drives both conditions at full size.
 
 Read master
 -----------

@@ -279,6 +279,7 @@ module ellesmere_rect_tb;
     expected_beats(tile, memory, beats, summary);
     u_sink.expect_tile(tile, beats);
     allowed.push_back(tile);
+    allow_rows(tile);
     $display("[%0t] %s: tile %s, %0d beats, %0d sampled, %0d filled, %0d invalid posts",
              $time, run_name, tile_text(tile), summary.beats, summary.sampled, summary.filled,
              summary.invalid_posts);
@@ -314,11 +315,33 @@ module ellesmere_rect_tb;
     write_register(REG_STATUS, 32'h0000_000C);
   endtask
 
+  // Rows that fit the 16 slots together are each fetched at most once
+  task automatic check_row_reuse(const ref tile_t tile, input int first_fill);
+    bit rows [];
+    int low;
+    int high;
+    int count [longint];
+    cell_rows(tile, rows, low, high);
+    if (high - low >= 16)
+      return;
+    for (int k = first_fill; k < u_memory.fill_addresses.size(); k++) begin
+      longint address;
+      address = u_memory.fill_addresses[k];
+      count[address] = count.exists(address) ? count[address] + 1 : 1;
+      if (count[address] == 2)
+        fail($sformatf("row burst at 0x%0h fetched twice in a tile of rows %0d to %0d", address,
+                       low, high));
+    end
+  endtask
+
   task automatic run_tile(const ref tile_t tile, input longint limit_cycles);
     tile_summary_t summary;
+    int first_fill;
     program_tile(tile);
+    first_fill = u_memory.fill_addresses.size();
     start_tile(tile, summary);
     finish_tile(limit_cycles, summary.read_error_expected);
+    check_row_reuse(tile, first_fill);
   endtask
 
   // JTAG driver: TMS and TDI change on the falling edge, TDO is read on the rising edge
@@ -545,6 +568,8 @@ module ellesmere_rect_tb;
     check(4 * fills == u_memory.fill_bursts - bursts_before,
           $sformatf("PERF_FILLS %0d against %0d row bursts", fills,
                     u_memory.fill_bursts - bursts_before));
+    check(stall >= 64 * fills && stall < busy,
+          $sformatf("PERF_STALL %0d with %0d rows written in %0d busy cycles", stall, fills, busy));
     $display("[%0t] %s: busy %0d cycles, stall %0d, rows fetched %0d, beats %0d, %0.3f pixels a lane a busy cycle",
              $time, run_name, busy, stall, fills, beats,
              real'(8 * beats) / real'(design_lanes * busy));
@@ -713,6 +738,28 @@ module ellesmere_rect_tb;
     make_terrain(tile, 60, 20, 25);
     run_tile(tile, 100000);
 
+    // Posts at the limits of the quotient range, with the cell partly in the frame.
+    // NE lands on u = 2048 and -2048 (invalid), one step inside (valid), and at 2560,
+    // which would wrap to an in-frame value if it were kept.
+    begin
+      longint limits [5][2] = '{'{4096000, 4292608}, '{4096000, 4292607}, '{0, -8388608},
+                                '{0, -8388607}, '{4096000, 6389760}};
+      make_frame(32'h100000, 1024, 40, 63);
+      tile = new_tile();
+      tile.fill = 8'hC3;
+      tile.width = 1;
+      tile.height = 1;
+      tile.frame_base = 32'h100000;
+      tile.frame_rows = 40;
+      tile.dem_base = 32'h1C0000;
+      tile.dem_stride = 16;
+      flat_terrain(tile);
+      foreach (limits[k]) begin
+        tile.pose = '{limits[k][1], 0, 0, limits[k][0], 0, 8 * 4096, 0, 10 * 4096, 0, 0, 0, 4096};
+        run_tile(tile, 100000);
+      end
+    end
+
     // DEM that ends at the end of the bench memory
     tile = oblique_tile(1, 1, 3);
     tile.dem_stride = 16;
@@ -788,6 +835,23 @@ module ellesmere_rect_tb;
       check(response == 2'b10, $sformatf("read of unmapped 0x%02h answered %0d", address, response));
     end
     expect_register(REG_FILL, 32'h0000_00FF);
+
+    // Sweep every unlisted word address, reads and writes
+    for (int offset = 0; offset < 256; offset += 4) begin
+      logic [7:0] address;
+      address = 8'(offset);
+      if (address <= REG_DEM_STRIDE || (address >= REG_POSE0 && address <= REG_POSE0 + 8'h2C)
+          || (address >= REG_PERF_BUSY && address <= REG_PERF_BEATS))
+        continue;
+      lite_read(address, data, response);
+      check(response == 2'b10, $sformatf("read of unmapped 0x%02h answered %0d", address, response));
+      check(data == 32'd0, $sformatf("read of unmapped 0x%02h gave data 0x%08h", address, data));
+      lite_write(address, 32'h0000_0000, 4'hF, response);
+      check(response == 2'b10, $sformatf("write to unmapped 0x%02h answered %0d", address, response));
+    end
+    expect_register(REG_FILL, 32'h0000_00FF);
+    expect_register(REG_DEM_STRIDE, 32'h0000_FFF0);
+    expect_register(REG_TILE_SIZE, 32'h0000_FFFF);
 
     // Mid-tile writes go to the next tile
     make_frame(0, 1024, 300, 37);
@@ -902,6 +966,24 @@ module ellesmere_rect_tb;
     memory.clear_errors();
     memory.add_error(tile.frame_base + 30 * tile.frame_stride + 1008, tile.frame_base + 30 * tile.frame_stride + 1009);
     run_tile(tile, 200000);
+
+    // One bad row in every slot, each in a different beat of its row. Hold the stream
+    // at times so that groups also meet the error check while they are held.
+    memory.clear_errors();
+    u_sink.ready_percent = 15;
+    for (int slot = 0; slot < 16; slot++) begin
+      longint row;
+      row = 16 + slot + 16 * (slot % 2);
+      memory.add_error(tile.frame_base + row * tile.frame_stride + 64 * slot + 16,
+                       tile.frame_base + row * tile.frame_stride + 64 * slot + 17);
+    end
+    program_tile(tile);
+    start_tile(tile, summary);
+    $display("[%0t] %s: %0d pixels read a bad row in one of the 16 slots", $time, run_name,
+             summary.error_pixels);
+    check(summary.error_pixels > 0, "no pixel reads a bad row");
+    finish_tile(200000, summary.read_error_expected);
+    u_sink.ready_percent = 100;
 
     // Clean tile afterwards
     memory.clear_errors();
@@ -1087,6 +1169,25 @@ module ellesmere_rect_tb;
     jtag_data(32, 64'h0, data_out);
     check(data_out[31:0] == 32'h1E5C0001, "IDCODE read during a tile");
     finish_tile(20000, 1'b0);
+
+    // Counters of a tile that samples nothing: no fill, so no stall
+    begin
+      logic [31:0] busy;
+      logic [31:0] stall;
+      logic [31:0] fills;
+      logic [31:0] beats;
+      read_register(REG_PERF_BUSY, busy);
+      read_register(REG_PERF_STALL, stall);
+      read_register(REG_PERF_FILLS, fills);
+      read_register(REG_PERF_BEATS, beats);
+      $display("[%0t] %s: tile behind the camera: busy %0d, stall %0d, rows %0d, beats %0d",
+               $time, run_name, busy, stall, fills, beats);
+      check(stall == 0 && fills == 0 && u_memory.fill_bursts == 0,
+            $sformatf("PERF_STALL %0d, PERF_FILLS %0d, %0d row bursts for a tile that samples nothing",
+                      stall, fills, u_memory.fill_bursts));
+      check(beats == 8 * tile.width * tile.height && busy >= beats,
+            $sformatf("PERF_BEATS %0d, PERF_BUSY %0d for the tile behind the camera", beats, busy));
+    end
   endtask
 
   task automatic test_bist();

@@ -40,6 +40,7 @@ module rect_axi_memory (
   int outstanding = 0;
   longint last_fill_beat_cycle = 0;
   longint last_activity_cycle = 0;
+  longint fill_addresses [$];
 
   burst_t bursts [$];
   int beat_index = 0;
@@ -89,6 +90,9 @@ module rect_axi_memory (
           legal = 1'b1;
       if (!legal)
         fail($sformatf("row burst at 0x%0h lies outside the frame rows", address));
+      else if (!needed_bursts.exists(address))
+        fail($sformatf("row burst at 0x%0h is for a row that no cell needs", address));
+      fill_addresses.push_back(address);
     end else if (length <= 3) begin
       height_bursts++;
       if ((address % 64) + bytes > 64)

@@ -35,6 +35,9 @@ package rect_bench_pkg;
   // Tiles whose reads the AXI slave allows
   tile_t allowed [$];
 
+  // Row bursts that some cell's row range of an allowed tile covers
+  bit needed_bursts [longint];
+
   // Bench random source, independent of the simulator
   longint unsigned random_state = 64'h9E3779B97F4A7C15;
 
@@ -128,6 +131,42 @@ package rect_bench_pkg;
   // Bytes of the DEM that the tile owns
   function automatic longint dem_end(input tile_t tile);
     return post_address(tile, 0, tile.height) + ((2 * (tile.width + 1) + 15) / 16) * 16;
+  endfunction
+
+  // Rows that the cells of a tile need, from the corner rows of each cell
+  function automatic void cell_rows(const ref tile_t tile, ref bit rows [], output int low,
+                                    output int high);
+    post_t posts [];
+    tile_summary_t summary;
+    summary = '{default: 0};
+    rows = new[tile.frame_rows];
+    low = tile.frame_rows;
+    high = -1;
+    if (tile.width == 0 || tile.height == 0)
+      return;
+    project_tile(tile, memory, posts, summary);
+    for (int j = 0; j < tile.height; j++)
+      for (int i = 0; i < tile.width; i++) begin
+        cell_t record;
+        record = make_cell(tile, posts, i, j);
+        if (!record.rows_none)
+          for (int row = record.row_first; row <= record.row_last; row++) begin
+            rows[row] = 1'b1;
+            if (row < low) low = row;
+            if (row > high) high = row;
+          end
+      end
+  endfunction
+
+  function automatic void allow_rows(const ref tile_t tile);
+    bit rows [];
+    int low;
+    int high;
+    cell_rows(tile, rows, low, high);
+    foreach (rows[row])
+      if (rows[row])
+        for (int b = 0; b < 4; b++)
+          needed_bursts[tile.frame_base + row * tile.frame_stride + 256 * b] = 1'b1;
   endfunction
 
   function automatic string tile_text(const ref tile_t tile);

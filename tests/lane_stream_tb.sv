@@ -232,6 +232,7 @@ module lane_stream_tb;
     flat_terrain(tile);
     nadir_pose(tile, 8, 8, 200 * 8192 + 1234, 10 * 8192 + 3000, 0, 0);
     allowed.push_back(tile);
+    allow_rows(tile);
     summary = '{default: 0};
     project_tile(tile, memory, posts, summary);
     mark_row_errors(tile, memory, row_errors);
