@@ -1,0 +1,140 @@
+# ellesmere_rect implementation flow
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SRC := $(FLOW_ROOT)/flow
+FLOW_DIR ?= $(FLOW_ROOT)/build/flow
+RTL_DIR ?= $(FLOW_ROOT)/rtl
+
+# Design settings
+LANES ?= 2
+SCAN_CHAINS ?= 14
+CLOCK_PERIOD ?= 8.333
+UTILIZATION ?= 0.52
+CORE_SIZE ?=
+PLACE_DENSITY ?= 0.60
+THREADS ?= 8
+MACROS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SPINE_UNITS ?= rect_lane rect_bilinear rect_line_cache rect_edge_walker rect_span_generator rect_row_tags rect_triangle_setup
+STALL_REGISTER ?= u_back_end.u_row_tags.advance_q*
+
+export FLOW_ROOT FLOW_SRC FLOW_DIR RTL_DIR LANES SCAN_CHAINS CLOCK_PERIOD UTILIZATION CORE_SIZE PLACE_DENSITY THREADS
+export MACROS SPINE_UNITS STALL_REGISTER
+export TMPDIR := /tmp
+export TERM ?= dumb
+
+RESULTS := $(FLOW_DIR)/results
+STAMPS := $(FLOW_DIR)/stamps
+LOGS := $(FLOW_DIR)/logs
+STAMP := $(FLOW_SRC)/stamp.sh
+OPENROAD := openroad -no_init -exit
+COMMON := $(FLOW_SRC)/common.tcl $(FLOW_ROOT)/constraints/ellesmere_rect.sdc $(FLOW_ROOT)/constraints/scan.sdc
+
+# Run one OpenROAD stage with its log and run time
+define run_stage
+	@mkdir -p $(LOGS) $(FLOW_DIR)/reports
+	@echo "flow: $(1)"
+	@start=$$(date +%s); \
+	$(OPENROAD) $(FLOW_SRC)/$(1).tcl > $(LOGS)/$(1).log 2>&1; status=$$?; \
+	echo "flow: $(1) took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	if [ $$status -ne 0 ]; then tail -20 $(LOGS)/$(1).log; exit 1; fi
+endef
+
+.PHONY: synth floorplan pdn global_place scan_stitch resize detail_place place flow-report \
+  check_floorplan check_floorplan_broken flow-clean FORCE
+
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+pdn: $(RESULTS)/3_pdn.odb
+global_place: $(RESULTS)/4_1_global_place.odb
+scan_stitch: $(RESULTS)/4_2_scan.odb
+resize: $(RESULTS)/4_3_resize.odb
+detail_place: $(RESULTS)/4_4_place.odb
+place flow-report: $(FLOW_DIR)/reports/4_place_timing.txt
+
+# Synthesis
+$(STAMPS)/synth.inputs: FORCE
+	@$(STAMP) $@ "$(LANES) $(SCAN_CHAINS) $(CLOCK_PERIOD) $(MACROS)" $(sort $(wildcard $(RTL_DIR)/*.sv)) \
+	  $(FLOW_SRC)/synth.tcl $(FLOW_SRC)/abc.script $(FLOW_SRC)/units.py
+
+$(RESULTS)/1_synth.v: $(STAMPS)/synth.inputs
+	@mkdir -p $(RESULTS) $(LOGS) $(FLOW_DIR)/reports
+	@echo "flow: synth"
+	@start=$$(date +%s); \
+	yosys -c $(FLOW_SRC)/synth.tcl -l $(LOGS)/synth.log > /dev/null 2>&1; status=$$?; \
+	echo "flow: synth took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	if [ $$status -ne 0 ]; then grep -iE "error" $(LOGS)/synth.log | head -20; exit 1; fi
+	python3 $(FLOW_SRC)/units.py $(RESULTS)/synth_hier.json ellesmere_rect $(RESULTS)/units.tsv $(FLOW_DIR)/reports/cells_by_unit.txt
+	@mkdir -p $(FLOW_DIR)/synth
+	cp $(RESULTS)/1_synth.v $(FLOW_DIR)/synth/ellesmere_rect.v
+
+# Floorplan, scan swap and pins
+$(STAMPS)/floorplan.inputs: $(RESULTS)/1_synth.v FORCE
+	@$(STAMP) $@ "$(UTILIZATION) $(CORE_SIZE) $(SPINE_UNITS)" $(RESULTS)/1_synth.v $(RESULTS)/units.tsv \
+	  $(FLOW_SRC)/floorplan.tcl $(COMMON) $(FLOW_ROOT)/constraints/ellesmere_rect.pins
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.inputs
+	$(call run_stage,floorplan)
+
+# Power grid
+$(STAMPS)/pdn.inputs: $(RESULTS)/2_floorplan.odb FORCE
+	@$(STAMP) $@ "" $(RESULTS)/2_floorplan.odb $(FLOW_SRC)/pdn.tcl $(FLOW_SRC)/common.tcl
+
+$(RESULTS)/3_pdn.odb: $(STAMPS)/pdn.inputs
+	$(call run_stage,pdn)
+
+# Global placement
+$(STAMPS)/global_place.inputs: $(RESULTS)/3_pdn.odb FORCE
+	@$(STAMP) $@ "$(PLACE_DENSITY)" $(RESULTS)/3_pdn.odb $(FLOW_SRC)/global_place.tcl $(COMMON)
+
+$(RESULTS)/4_1_global_place.odb: $(STAMPS)/global_place.inputs
+	$(call run_stage,global_place)
+
+# Scan stitching
+$(STAMPS)/scan_stitch.inputs: $(RESULTS)/4_1_global_place.odb FORCE
+	@$(STAMP) $@ "" $(RESULTS)/4_1_global_place.odb $(FLOW_SRC)/scan_stitch.tcl $(COMMON)
+
+$(RESULTS)/4_2_scan.odb: $(STAMPS)/scan_stitch.inputs
+	$(call run_stage,scan_stitch)
+
+# Electrical repair
+$(STAMPS)/resize.inputs: $(RESULTS)/4_2_scan.odb FORCE
+	@$(STAMP) $@ "" $(RESULTS)/4_2_scan.odb $(FLOW_SRC)/resize.tcl $(COMMON)
+
+$(RESULTS)/4_3_resize.odb: $(STAMPS)/resize.inputs
+	$(call run_stage,resize)
+
+# Detailed placement
+$(STAMPS)/detail_place.inputs: $(RESULTS)/4_3_resize.odb FORCE
+	@$(STAMP) $@ "" $(RESULTS)/4_3_resize.odb $(FLOW_SRC)/detail_place.tcl $(COMMON)
+
+$(RESULTS)/4_4_place.odb: $(STAMPS)/detail_place.inputs
+	$(call run_stage,detail_place)
+
+# Placed timing report
+$(STAMPS)/report.inputs: $(RESULTS)/4_4_place.odb FORCE
+	@$(STAMP) $@ "$(STALL_REGISTER)" $(RESULTS)/4_4_place.odb $(FLOW_SRC)/report.tcl $(COMMON)
+
+$(FLOW_DIR)/reports/4_place_timing.txt: $(STAMPS)/report.inputs
+	$(call run_stage,report)
+
+# Floorplan and scan targets on the placed design
+check_floorplan: $(RESULTS)/4_4_place.odb
+	@echo "flow: check_floorplan"
+	CHECK_ODB=$(RESULTS)/4_4_place.odb $(OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# The check must fail on a floorplan with one macro rotated and one pin moved
+check_floorplan_broken: $(RESULTS)/4_4_place.odb
+	@echo "flow: check_floorplan_broken"
+	@mkdir -p $(FLOW_DIR)/broken
+	$(OPENROAD) $(FLOW_ROOT)/scripts/break_floorplan.tcl
+	@if CHECK_ODB=$(FLOW_DIR)/broken/broken.odb $(OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/broken/check.log 2>&1; then \
+	  echo "check_floorplan_broken: the check passed a broken floorplan"; exit 1; \
+	else \
+	  grep "FAIL" $(FLOW_DIR)/broken/check.log; echo "check_floorplan_broken: failed as expected"; \
+	fi
+
+flow-clean:
+	rm -rf $(RESULTS) $(STAMPS) $(LOGS) $(FLOW_DIR)/reports $(FLOW_DIR)/broken
+
+FORCE:

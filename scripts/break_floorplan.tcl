@@ -1,0 +1,29 @@
+# Broken floorplan for the check's own test
+
+set flow_dir $::env(FLOW_DIR)
+read_db $flow_dir/results/4_4_place.odb
+set block [ord::get_db_block]
+
+# Turn one line-cache macro so that its pins face away from its channel
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    set orient [$inst getOrient]
+    $inst setPlacementStatus PLACED
+    $inst setOrient [expr {$orient eq "R0" ? "MX" : "R0"}]
+    $inst setPlacementStatus FIRM
+    puts "break_floorplan: [$inst getName] turned from $orient"
+    break
+  }
+}
+
+# Move tck from the west edge to the north edge
+set die [$block getDieArea]
+set pin [lindex [[$block findBTerm tck] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+set x [expr {[$die xMax] / 3}]
+odb::dbBox_create $pin $layer $x [expr {[$die yMax] - 1000}] [expr {$x + 200}] [$die yMax]
+puts "break_floorplan: tck moved to the north edge"
+
+write_db $flow_dir/broken/broken.odb

@@ -1,0 +1,326 @@
+# Floorplan and scan targets
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set odb $::env(CHECK_ODB)
+set passed 0
+set failed 0
+
+proc result {name ok detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+puts "check_floorplan: reading $odb"
+read_db $odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+# Utilization of cells and macros over the core
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master isBlock]} { lappend macros $inst }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100 * $cell_area / $core_area}]
+result utilization [expr {$utilization >= 49.0 && $utilization <= 57.0}] [format "%.1f%% (band 49 to 57)" $utilization]
+
+# Outline 1.6 to 1, long side north
+set ratio [expr {double([$die dx]) / [$die dy]}]
+result outline [expr {abs($ratio - 1.6) < 0.01}] [format "%.2f x %.2f um, ratio %.3f" [um [$die dx]] [um [$die dy]] $ratio]
+
+# Line-cache macros in two columns against the core edges
+set core_x0 [$core xMin]
+set core_x1 [$core xMax]
+set line_cache {}
+set north {}
+foreach inst $macros {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    if {[regexp {g_lane\\?\[(\d+)\\?\].*g_bank\\?\[(\d+)\\?\]} $name -> lane bank]} {
+      dict set line_cache $lane $bank $inst
+    } else {
+      result macro_names 0 "$name has no lane and bank"
+    }
+  } else {
+    lappend north $inst
+  }
+}
+set column_ok 1
+set orientation_ok 1
+set details {}
+set orientation_details {}
+set band_ok 1
+foreach lane [lsort [dict keys $line_cache]] {
+  set previous ""
+  foreach bank {3 2 1 0} {
+    if {![dict exists $line_cache $lane $bank]} {
+      set column_ok 0
+      lappend details "lane $lane bank $bank missing"
+      continue
+    }
+    set inst [dict get $line_cache $lane $bank]
+    set box [$inst getBBox]
+    set edge_ok [expr {$lane == 0 ? [$box xMin] == $core_x0 : [$box xMax] == $core_x1}]
+    if {!$edge_ok} {
+      set column_ok 0
+      lappend details "lane $lane bank $bank off its core edge"
+    }
+    if {$previous ne "" && [$box yMin] < [[$previous getBBox] yMax]} {
+      set column_ok 0
+      lappend details "lane $lane bank $bank out of order"
+    }
+    set previous $inst
+    set wanted [expr {$bank % 2 ? "MX" : "R0"}]
+    if {[$inst getOrient] ne $wanted} {
+      set orientation_ok 0
+      lappend orientation_details "lane $lane bank $bank is [$inst getOrient], not $wanted"
+    }
+  }
+}
+result macro_columns [expr {$column_ok && [dict size $line_cache] == 2}] \
+  [expr {[llength $details] ? [join $details ", "] : "8 line-cache macros in two columns"}]
+set column_top 0
+dict for {lane banks} $line_cache {
+  dict for {bank inst} $banks {
+    set column_top [expr {max($column_top, [[$inst getBBox] yMax])}]
+  }
+}
+foreach inst $north {
+  if {[[$inst getBBox] yMin] <= $column_top} { set band_ok 0 }
+  if {[$inst getOrient] ne "R0"} {
+    set orientation_ok 0
+    lappend orientation_details "[$inst getName] is [$inst getOrient], not R0"
+  }
+}
+result macro_orientation $orientation_ok \
+  [expr {[llength $orientation_details] ? [join $orientation_details ", "] : "pins face the channels and the logic"}]
+result north_band [expr {[llength $north] == 2 && $band_ok}] "[llength $north] macros above the columns"
+
+# Keep-outs, fences for the channels and the spine
+set regions {}
+foreach region [$block getRegions] {
+  dict set regions [$region getName] $region
+}
+set fence_names {spine channel_0a channel_0b channel_1a channel_1b}
+set missing {}
+set strays 0
+foreach name $fence_names {
+  if {![dict exists $regions $name]} {
+    lappend missing $name
+    continue
+  }
+  set region [dict get $regions $name]
+  set box [lindex [$region getBoundaries] 0]
+  set group [lindex [$region getGroups] 0]
+  if {$group eq ""} {
+    lappend missing "$name (no group)"
+    continue
+  }
+  foreach inst [$group getInsts] {
+    lassign [$inst getLocation] x y
+    if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} { incr strays }
+  }
+}
+result keep_outs [expr {![llength $missing] && [llength [$block getBlockages]] >= 2}] \
+  "fences missing: [expr {[llength $missing] ? $missing : {none}}], [llength [$block getBlockages]] blockages"
+result fence_members [expr {$strays == 0}] "$strays fenced cells outside their fence"
+
+# Pin sides and order from the pin file
+set handle [open $root/constraints/ellesmere_rect.pins]
+set lines [split [read $handle] \n]
+close $handle
+set pin_errors {}
+set pin_count 0
+foreach line $lines {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set ports [lassign $line edge start end]
+  set previous ""
+  foreach port $ports {
+    set bits {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {$name eq $port} {
+        lappend bits [list -1 $bterm]
+      } elseif {[regexp "^[string map {[ \\[ ] \\]} $port]\\\[(\\d+)\\\]$" $name -> index]} {
+        lappend bits [list $index $bterm]
+      }
+    }
+    if {![llength $bits]} {
+      lappend pin_errors "$port is no port"
+      continue
+    }
+    foreach bit [lsort -integer -index 0 $bits] {
+      set bterm [lindex $bit 1]
+      incr pin_count
+      set box [$bterm getBBox]
+      switch $edge {
+        north { set on_edge [expr {[$box yMax] == [$die yMax]}]; set along [$box xMin] }
+        south { set on_edge [expr {[$box yMin] == [$die yMin]}]; set along [$box xMin] }
+        west { set on_edge [expr {[$box xMin] == [$die xMin]}]; set along [expr {-[$box yMin]}] }
+        default { set on_edge 0; set along 0 }
+      }
+      if {!$on_edge} { lappend pin_errors "[$bterm getName] not on the $edge edge" }
+      if {$previous ne "" && $along <= $previous} { lappend pin_errors "[$bterm getName] out of order" }
+      set previous $along
+    }
+  }
+}
+set unplaced 0
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr signal_ports
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { incr unplaced }
+}
+result pin_sides [expr {![llength $pin_errors] && $unplaced == 0 && $pin_count == $signal_ports}] \
+  "$pin_count pins checked, $unplaced unplaced[expr {[llength $pin_errors] ? ", [join [lrange $pin_errors 0 4] {, }]" : ""}]"
+
+# Scan chains, traced from each scan input
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; break }
+    }
+    if {$driver eq ""} { return "" }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+# Register whose scan input a net reaches, through repair buffers
+proc scan_load {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next_nets [$output getNet] }
+          }
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return ""
+}
+
+# Whether a net reaches a port, through repair buffers
+proc reaches_port {net name} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $name} { return 1 }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal]} { lappend next_nets [$output getNet] }
+          }
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return 0
+}
+
+set domain_count {}
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+    dict incr domain_count [clock_root $inst]
+  }
+}
+set expected 0
+dict for {domain count} $domain_count {
+  incr expected [expr {($count + 549) / 550}]
+}
+set chains 0
+set chained 0
+set chain_errors {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+  set net [$bterm getNet]
+  set length 0
+  set domains {}
+  set visited {}
+  while {$net ne "NULL"} {
+    set next [scan_load $net]
+    if {$next eq "" || [dict exists $visited [$next getName]]} break
+    dict set visited [$next getName] 1
+    incr length
+    dict set domains [clock_root $next] 1
+    set net [[$next findITerm Q] getNet]
+  }
+  if {$length == 0} continue
+  incr chains
+  incr chained $length
+  set out_ok [reaches_port $net "scan_out\[$index\]"]
+  if {!$out_ok} { lappend chain_errors "chain $index does not end on scan_out\[$index\]" }
+  if {$length > 600} { lappend chain_errors "chain $index has $length registers" }
+  if {[dict size $domains] != 1} { lappend chain_errors "chain $index spans [dict keys $domains]" }
+}
+result scan_chains [expr {![llength $chain_errors] && $chains == $expected && $chained == [llength $flops]}] \
+  "$chains chains of $expected, $chained of [llength $flops] registers chained, domains {$domain_count}[expr {[llength $chain_errors] ? ", [join $chain_errors {, }]" : ""}]"
+
+# Nothing above TopMetal1, in the database and in the flow's settings
+set tech [ord::get_db_tech]
+set top_metal2 [$tech findLayer TopMetal2]
+set above 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox getTechLayer] eq $top_metal2} { incr above }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box getTechLayer] eq $top_metal2} { incr above }
+    }
+  }
+}
+set settings_ok 1
+foreach script [glob $root/flow/*.tcl] {
+  set handle [open $script]
+  set text [read $handle]
+  close $handle
+  if {[regexp {set_routing_layers[^\n]*TopMetal2} $text] || [regexp {TopMetal2} $text]} {
+    set settings_ok 0
+  }
+}
+result routing_layers [expr {$above == 0 && $settings_ok}] "$above shapes on TopMetal2, flow settings [expr {$settings_ok ? {stop at TopMetal1} : {name TopMetal2}}]"
+
+puts "check_floorplan: $passed passed, $failed failed"
+if {$failed} { exit 1 }
