@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/ellesmere_rect.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test bench mutants early model ci unit-bench bench-lanes3 model-selftest
+.PHONY: all test bench mutants early model ci unit-bench bench-lanes3 model-selftest place-image
 
 all: place
 
@@ -35,3 +35,10 @@ bench-lanes3:
 
 model-selftest:
 	scripts/bench.sh model
+
+# Placement picture for the run records
+place-image: $(RESULTS)/4_4_place.odb
+	IMAGE_ODB=$(RESULTS)/4_4_place.odb IMAGE_BOXES=$(FLOW_DIR)/reports/place_boxes.txt \
+	  openroad -no_init -exit scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_image.py -rd boxes=$(FLOW_DIR)/reports/place_boxes.txt \
+	  -rd png=$(FLOW_DIR)/reports/place.png

@@ -5,8 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pins against the floorplan, timing across boundaries and
 corners, clocks, power, and the design's own hazards. R1 to R16 are the
 findings of the first review, and S1 to S5 those of the second review of the
-plan. Every fix is in the design specification. The Status column records
-the covering test or run once it has been made.
+plan. Every fix is in the design specification. The Status column gives the
+result and the run record that holds it.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ the covering test or run once it has been made.
        writes go on
      - RTL stall assertion in all bench runs, workload (each tile starts
        from an empty cache), Murphi models (``make model``)
-     - planned
+     - passes (bench-1, model-1)
    * - R2
      - With W = 2, entry 2 of the previous-row buffer still holds post
        (2, 0) when cell 1 of row 1 needs post (2, 1)
@@ -34,7 +34,7 @@ the covering test or run once it has been made.
      - The last cell of a row also writes entry W
      - edges (W = 1 and W = 2 with three or more cell rows, against the
        reference model)
-     - planned
+     - passes (bench-1)
    * - R3
      - A demand fill costs 68 cycles plus the bus latency, and over 128
        more behind a 32-beat height burst on the same ID
@@ -44,7 +44,7 @@ the covering test or run once it has been made.
        high, demand miss as fallback
      - workload (AXI slave latency of 10 cycles or more, stall cycles per
        row filled)
-     - planned
+     - passes, 66.9 cycles a row (bench-1)
    * - R4
      - At u = 1023.5 the second neighbour wraps into another slot, and at
        the last frame row a sample fetches the row below the frame
@@ -53,7 +53,7 @@ the covering test or run once it has been made.
        Others take FILL and cause no fill.
      - edges (u = 1022.9, 1023.5 and -0.5, v = rows - 1.5 and rows - 0.5,
        reads outside the frame fail the run)
-     - planned
+     - passes (bench-1)
    * - R5
      - At three lanes one shared span generator holds the lanes to about
        0.55 pixel a lane a cycle, and the packing wait is miscounted
@@ -62,7 +62,7 @@ the covering test or run once it has been made.
        packing cycles
      - resident at LANES = 3 (make target outside sign-off), lane-to-stream
        unit testbench (``tests/lane_stream_tb.sv``)
-     - planned
+     - passes at three lanes (bench-1)
    * - R6
      - Start and select written by one Update-DR cross on separate
        synchronizers, so BIST tests the old selection and reports a pass
@@ -72,7 +72,7 @@ the covering test or run once it has been made.
        rises after the fail bits are frozen.
      - bist (start and select changed in one Update-DR), resets (each side
        reset in mid-handshake), sign-off clock-domain crossing check
-     - planned
+     - bench passes (bench-1); crossings check not yet run
    * - R7
      - A core reset with four bursts outstanding leaves 54 beats owed, and
        the next height burst on the same ID takes them
@@ -81,7 +81,7 @@ the covering test or run once it has been made.
        interfaces
      - resets (``rst_n`` in mid-fill and mid-beat with the slave and sink on
        the same reset, tile start in the first cycle after it)
-     - planned
+     - passes (bench-1)
    * - R8
      - scan_en was held in all modes, so its tree was never timed and the
        shift paths got no hold repair
@@ -90,14 +90,14 @@ the covering test or run once it has been made.
        scan_en and test_mode free
      - sign-off timing of ``shift`` at both corners, scan shift simulation
        through each chain on the final netlist
-     - planned
+     - not yet run
    * - R9
      - At three lanes, 16 cycles a post give 0.67 pixel a lane a cycle on a
        tile one cell wide
      - minor
      - The projection unit sustains one post in 10 cycles or less
      - resident (tile one cell wide)
-     - planned
+     - passes, 1.000 (bench-1)
    * - R10
      - Fetching post row j + 2 during cell row j reads post row H + 1,
        outside the DEM
@@ -105,14 +105,14 @@ the covering test or run once it has been made.
      - No post row beyond H is fetched
      - edges (1 x 1 tile whose DEM ends at the end of the testbench's
        memory)
-     - planned
+     - passes (bench-1)
    * - R11
      - 4,950 flops with 650 in ``s_axil_aclk`` give 9 chains by the total,
        which leaves 614 flops on a core chain
      - minor
      - The count is the sum over the domains of ceil(flops / 550)
-     - floorplan and scan check (``make check-floorplan``)
-     - planned
+     - floorplan and scan check (``make check_floorplan``)
+     - passes, 535 flops at most (place-1)
    * - R12
      - A tile start and a BIST start in one cycle are both accepted, and the
        tile runs with A_BIST_EN high
@@ -120,14 +120,14 @@ the covering test or run once it has been made.
      - One arbiter takes both and the tile start wins. The macros get no
        access in the cycle before and after A_BIST_EN changes.
      - bist (both starts in one cycle)
-     - planned
+     - passes with two start offsets, the same cycle cannot be forced from the ports (bench-1)
    * - R13
      - Case analysis on A_BIST_EN matches no Liberty arc, so ``bist`` times
        like ``jtag``
      - minor
      - Case analysis on the output of the BIST enable register
      - sign-off timing of ``func`` and ``bist`` (exceptions check)
-     - planned
+     - early sign-off passes (place-1)
    * - R14
      - The six taps carry 14.1 to 20.1 mA, so straps sized for 18 mA reach
        67% of the DC limit near the outer taps
@@ -135,14 +135,14 @@ the covering test or run once it has been made.
      - Straps and via arrays near each tap are sized for 22 mA and checked
        against the first IR run
      - supply EM script (not yet run, needs the first routed database)
-     - planned
+     - not yet run
    * - R15
      - Only ``clk`` had the double-width trunk and its current check, so
        the other trunks were at minimum width
      - minor
      - All three trunks get the rule and the check
      - trunk script (not yet run, needs the first routed database)
-     - planned
+     - not yet run
    * - R16
      - The stall budget allowed 0.45 ns of A_MEN setup against about
        0.65 ns at the slew of a 1.1 mm net, and left out the early macro
@@ -152,15 +152,16 @@ the covering test or run once it has been made.
        needed.
      - sign-off timing of ``func``, and the stall path in the first placed
        timing report
-     - planned
+     - passes, +1.49 ns (place-1)
    * - S1
      - Row tags survive into the next tile, so a new frame is sampled from
        old rows. A prefetched row can still arrive after the tile ends.
      - serious
      - Tags are cleared at each accepted tile start after all earlier fills
        have finished. A tile is done only with no read burst outstanding.
-     - workload (consecutive tiles on different frames), Murphi models
-     - planned
+     - newframe (consecutive tiles on one frame address with new content),
+       Murphi models
+     - passes, run newframe (bench-1, model-1)
    * - S2
      - Prefetch for a cell taller than 16 rows evicts the cell's own rows,
        a livelock that a deadlock check does not see
@@ -169,7 +170,7 @@ the covering test or run once it has been made.
        current or next cell needs. Other rows come by demand miss.
      - steep (cells taller than 16 rows, with a bound on run time), Murphi
        models with a progress check
-     - planned
+     - passes (bench-1, model-1)
    * - S3
      - An asynchronous reset of one domain changes the crossing signals at
        any time and corrupts the related domain
@@ -179,7 +180,7 @@ the covering test or run once it has been made.
        domain block the crossing first. The minimum lengths include it.
      - resets (each reset alone and together at its minimum length, from a
        random start state and in each cycle of a crossing)
-     - planned
+     - passes (bench-1)
    * - S4
      - A reset of one side of a toggle BIST request starts a run that was
        not requested
@@ -188,7 +189,7 @@ the covering test or run once it has been made.
        accepts a request only after it has seen it low.
      - resets (``rst_n`` and ``trst_n`` alone with the request raised),
        bist, jtag
-     - planned
+     - passes (bench-1)
    * - S5
      - Height bursts can cross a 4 KB boundary because the DEM base and
        stride had no alignment
@@ -197,4 +198,4 @@ the covering test or run once it has been made.
        ends at or before the next 64-byte boundary
      - edges (DEM bases at each 16-byte offset), the testbench's AXI slave
        failing any burst over a 4 KB boundary in all runs
-     - planned
+     - passes (bench-1)

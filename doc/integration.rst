@@ -60,7 +60,7 @@ South           ``scan_in``, ``scan_out``, ``scan_en``,
                 ``test_mode`` at the centre
 =============== ========================================== ==================
 
-The north-edge order is kept in the committed pin file, ``PIN_FILE``, and the
+The north-edge order is kept in the committed pin file, ``constraints/ellesmere_rect.pins``, and the
 flow reads it. If the interconnect's bit order changes, you change that file
 and rebuild the block. ``tdo_en`` is provided for the pad driver of TDO.
 

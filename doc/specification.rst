@@ -452,8 +452,10 @@ Die                            about 2.5  Core plus the boundary ring
                                x 1.56 mm
 ============================== ========== =================================
 
-These figures are the first estimate. The first synthesis replaces the cell
-area, and the outline is fixed at RTL freeze.
+These figures are the first estimate. The first synthesis (run synth-1)
+gave 49,753 cells and 7,531 flops, so the flow now sizes the core from the
+scan netlist's area: 2592.96 x 1610.28 um of core in a die of
+2613.12 x 1632.96 um (run place-1). The outline is fixed at RTL freeze.
 
 ::
 
@@ -500,6 +502,14 @@ The supplies are VDD and VSS. The grid has Metal1 follow-pin rails, Metal5
 horizontal straps, TopMetal1 vertical straps and a Metal5 macro grid that
 crosses each macro's Metal4 VDD!, VDDARRAY! and VSS! pins. TopMetal2 belongs
 to the chip grid, and the block has nothing on it.
+
+The horizontal Metal5 straps over the rows are not yet built. pdngen stops
+with PDN-0179 when they are added, because it cannot repair the channels
+it then sees between straps that run parallel to the Metal1 rails. The grid
+of run place-1 therefore has the rails, 6 um TopMetal1 straps at a 90 um
+pitch and the Metal5 macro grid. Without the Metal5 straps only the rails
+join TopMetal1 straps that no tap feeds, so the straps must be added, by a
+script of the flow's own if pdngen cannot, before the first IR run.
 
 The chip grid feeds each rail through six taps along the block's length. For
 an outline of width W and height H, tap k (k = 1 to 6) lies at

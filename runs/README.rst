@@ -1,0 +1,57 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Figures
+are at the slow corner unless noted. Overflow and DRC come with routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 10 9 9 9 10 15
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Area (mm2)
+     - Cells
+   * - synth-1
+     - 2aefb60
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.84 cells
+     - 49,753
+   * - place-1
+     - 96afc46
+     - detailed placement
+     - -0.32
+     - -1.23
+     - -0.47 (before the tree)
+     - not routed
+     - 4.27 die
+     - 67,528 placed
+   * - bench-1
+     - 1267265
+     - RTL bench, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - model-1
+     - f5bb3ca
+     - Murphi models
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+Records: ``synth-1.rst``, ``place-1.rst``, ``bench-1.rst``, ``model-1.rst``.
