@@ -35,8 +35,9 @@ The first draw caught 19 of 30 mutants over all modules and 16 of 20 in
 control logic. The bench then gained checks of PERF_STALL and PERF_FILLS,
 an error row in each of the 16 slots under heavy back-pressure, posts at
 u = -2048.0 and 2048.0 and just inside, and a sweep of every unlisted
-register address. The draw then caught 21 of 30 and 17 of 20: the control
-bar (14) is met and the all-modules bar (26) is not.
+register address, checked for SLVERR with data 0. The draw then caught 22
+of 30 and 17 of 20 (CI check of commit 74e58ae): the control bar (14) is met
+and the all-modules bar (26) is not.
 
 The remaining survivors were worked through one by one:
 
@@ -47,8 +48,11 @@ The remaining survivors were worked through one by one:
 * The packer's position clear at tile start is redundant at two lanes,
   where every cell fills whole beats, and the front end's busy flag only
   gates the BIST grant, which tile control also gates.
-* Three narrow the prefetch row range or the walker's range space. They
-  cost fetches and cycles, which the specification does not bound.
+* Two narrow the prefetch row range of a cell (``max_v`` of triangle setup
+  and the loader's ``range_last_q``). They cost fetches and cycles, which
+  the specification does not bound. Three control survivors (the collision
+  register's reset value, ``max_u`` and the walker's range space) are of
+  the same kind.
 
 The all-modules item stays in the pending list with this reason.
 
