@@ -503,13 +503,12 @@ horizontal straps, TopMetal1 vertical straps and a Metal5 macro grid that
 crosses each macro's Metal4 VDD!, VDDARRAY! and VSS! pins. TopMetal2 belongs
 to the chip grid, and the block has nothing on it.
 
-The horizontal Metal5 straps over the rows are not yet built. pdngen stops
-with PDN-0179 when they are added, because it cannot repair the channels
-it then sees between straps that run parallel to the Metal1 rails. The grid
-of run place-1 therefore has the rails, 6 um TopMetal1 straps at a 90 um
-pitch and the Metal5 macro grid. Without the Metal5 straps only the rails
-join TopMetal1 straps that no tap feeds, so the straps must be added, by a
-script of the flow's own if pdngen cannot, before the first IR run.
+The flow builds the Metal5 row straps as a grid of their own, because in
+one grid with the rails pdngen stops with PDN-0179: it takes the rails
+beside a strap that runs parallel to them for channels that it cannot
+repair. The row straps are 2 um wide, in pairs 20 rows (75.6 um) apart, and
+join the 6 um TopMetal1 straps (90 um pitch) at every crossing. Run place-1
+was made before the row straps were added.
 
 The chip grid feeds each rail through six taps along the block's length. For
 an outline of width W and height H, tap k (k = 1 to 6) lies at

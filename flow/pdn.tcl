@@ -16,12 +16,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # TopMetal1 straps are 6 um wide, which carries 54 mA at 60% of the LEF's 15 mA/um, against
-# 22 mA at a tap. Metal5 straps over the rows are left out, because pdngen then leaves the
-# rails beside each strap without a via stack (PDN-0178, PDN-0179).
+# 22 mA at a tap.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 6.0 -pitch 90.0 -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Row straps
+# The Metal5 straps spread the taps' current across the TopMetal1 straps. They form a grid of
+# their own, because in the core grid pdngen takes the rails beside a strap parallel to them
+# for channels that it cannot repair (PDN-0179). The 2 um straps lie over rails, in pairs
+# 20 rows apart, and each carries 2.4 mA at 60% of the LEF's 2 mA/um.
+define_pdn_grid -name rows -voltage_domains CORE
+add_pdn_stripe -grid rows -layer Metal5 -width 2.0 -spacing 1.78 -pitch 75.6 -offset 6.56
+add_pdn_stripe -grid rows -layer TopMetal1 -width 6.0 -spacing 6.0 -pitch 90.0 -offset 20.0
+add_pdn_connect -grid rows -layers {Metal5 TopMetal1}
 
 # Macro grid
 # Metal5 stripes cross the macros' Metal4 VDD!, VDDARRAY! and VSS! pins.

@@ -105,7 +105,8 @@ Not checked
   routability estimate. No global route was run.
 * The repair inserted 8,664 tie cells for the reset pins of the scan
   flops that have no reset in the RTL.
-* The core grid has Metal1 rails and TopMetal1 straps only. Metal5 straps
-  over the rows stopped pdngen with PDN-0179 (it cannot repair channels
-  between straps parallel to the rails), so the horizontal Metal5 straps of
-  the specification are not yet in place. No IR or EM figure exists.
+* The core grid of this run has Metal1 rails and TopMetal1 straps only.
+  Metal5 straps over the rows stopped pdngen with PDN-0179 (it cannot
+  repair the channels it sees beside straps parallel to the rails). The
+  flow now builds them as a grid of their own (run place-2). No IR or EM
+  figure exists.
