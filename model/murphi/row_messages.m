@@ -66,7 +66,7 @@ var
 
   data: array [slot_t] of data_t;
 
--- Row helpers
+-- Row functions
 
 function slot_of(r: row_t): slot_t;
 begin

@@ -85,7 +85,7 @@ var
   quiet: quiet_t;
   wait_fills: wait_t;
 
--- Row helpers
+-- Row functions
 
 function slot_of(r: row_t): slot_t;
 begin
