@@ -83,7 +83,8 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # Asynchronous resets
-# Assertion is asynchronous and release is synchronized inside, so each reset input is bounded to one core period and has no hold check.
+# Each reset input ends in a synchronizer of its own domain (the TAP's is cleared at once, as IEEE 1149.1
+# requires), so it is bounded to one core period and has no hold check.
 set reset_ports [get_ports {rst_n s_axil_aresetn trst_n}]
 set_max_delay 8.333 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
