@@ -35,6 +35,15 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - not routed
      - 4.27 die
      - 67,528 placed
+   * - place-2
+     - ffe24d1
+     - detailed placement
+     - -0.15
+     - -0.45
+     - -0.50 (before the tree)
+     - not routed
+     - 4.27 die
+     - 67,552 placed
    * - bench-1
      - 1267265
      - RTL bench, mutants
@@ -54,4 +63,5 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - n/a
      - n/a
 
-Records: ``synth-1.rst``, ``place-1.rst``, ``bench-1.rst``, ``model-1.rst``.
+Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
+``model-1.rst``.
