@@ -10,7 +10,8 @@ the tile on its AXI4-Stream port. A tile is W x H cells of 8 x 8 map pixels,
 with W and H from 1 to 255.
 
 The block is one flat level in IHP SG13G2 at 120 MHz, with ten SRAM macros
-and about 32,000 standard cells, so its sign-off timing is flat. Its ports,
+and standard cells planned at about 32,000 (49,753 at the first synthesis),
+so its sign-off timing is flat. Its ports,
 registers, data formats, reset effects and JTAG instructions are given in the
 interface specification (Interface) and are not repeated here.
 
