@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/ellesmere_rect.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test bench mutants early model ci unit-bench bench-lanes3 model-selftest place-image
+.PHONY: all test bench early model ci unit-bench bench-lanes3 model-selftest place-image
 
 all: place
 
