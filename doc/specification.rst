@@ -482,13 +482,13 @@ the core is then rounded to whole sites and rows.
    north:  m_axi_ (AR, R)         clk  rst_n          m_axis_
    +-------------------------------------------------------------------+
    | s_axil_  register file,  height stage  projection  read master,   |
-   | irq      TAP, MBIST      256x32        256x48      loader, packer |
+   | irq      TAP             256x32        256x48      packer         |
    | JTAG                                                              |
    +--------------------+---------------------------+------------------+
    | LC0.0 pins south   | lane 0    row tags,       | LC1.0 pins south |
    |   channel 0a       |           stall, setup,   |   channel 1a     |
-   | LC0.1 pins north   |           walker, fill    | LC1.1 pins north |
-   | LC0.2 pins south   |           pipeline        | LC1.2 pins south |
+   | LC0.1 pins north   |           walker, row     | LC1.1 pins north |
+   | LC0.2 pins south   |           loader, MBIST   | LC1.2 pins south |
    |   channel 0b       |                  lane 1   |   channel 1b     |
    | LC0.3 pins north   |                           | LC1.3 pins north |
    +--------------------+---------------------------+------------------+
@@ -503,16 +503,28 @@ plus its channels.
 
 The spine between the columns is about 890 um wide (2.46 mm less two 784 um
 columns) and holds both lanes, the row tags and stall register, triangle
-setup, the edge walker and the fill pipeline. The north band holds the
-interfaces, the register file, the TAP and BIST controller, the projection
-unit and its two macros. Fill data runs from the north edge down the spine
-and into the four channels, and each lane's read data runs from its two
-channels into the spine. Channels and the spine are kept clear of other logic
-by placement blockages. Over the macros only Metal5 and TopMetal1 are free
+setup, the edge walker, the row loader (the fill pipeline) and the MBIST
+controller. The north band holds the interfaces, the register file, the TAP,
+the read master, the output packer, the projection unit and its two macros.
+Fill data runs from the north edge down the spine and into the four
+channels, and each lane's read data runs from its two channels into the
+spine. The row loader and the MBIST controller sit in the spine because
+their buses reach all eight line-cache macros: placed in the north band, the
+fill write data (128 nets, each to four macros' A_DIN pins) and the BIST
+broadcast (20 nets a channel) crossed the top macro of each column on
+TopMetal1, the only free vertical layer there, and global routing overflowed
+there (runs route-2 and route-3). Channels and the spine are kept clear of other logic
+by exclusive placement fences through global placement and repair. The fences
+are dropped before legalization: with the rows cut under the macros, the
+legalizer emptied the middle of the spine inside its fence and moved the
+spine's cells 130 um on average, against 3.4 um without the fences (run
+route-3). Cells that later stages add go beside their loads. Over the macros only Metal5 and TopMetal1 are free
 for routing.
 
 The macros are clocked 0.8 ns ahead of the mean register arrival of ``clk``
-at the slow corner, on both A_CLK and A_BIST_CLK. The skew follows from the
+at the slow corner, on both A_CLK and A_BIST_CLK. Their branch starts at the
+clock pin and has one group buffer for each column and one for the north
+band, fed through repeaters at most 400 um apart. The skew follows from the
 Liberty views. The macros' input hold is 0.85 to 1.08 ns at slow, and a
 collar register's clock-to-output and wire give about 0.5 ns, so 0.8 ns of
 early clock covers most of that hold at slow. At fast the skew shrinks with

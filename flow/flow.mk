@@ -14,10 +14,11 @@ CORE_SIZE ?= 2589.60 1606.50
 PLACE_DENSITY ?= 0.60
 THREADS ?= 8
 MACROS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-SPINE_UNITS ?= rect_lane rect_bilinear rect_line_cache rect_edge_walker rect_span_generator rect_row_tags rect_triangle_setup
+SPINE_UNITS ?= rect_lane rect_bilinear rect_line_cache rect_edge_walker rect_span_generator rect_row_tags rect_triangle_setup \
+  rect_row_loader rect_mbist_controller
 STALL_REGISTER ?= u_back_end.u_row_tags.advance_q*
 MACRO_SKEW ?= 0.8
-ROUTE_PASSES ?= 1
+ROUTE_PASSES ?= 64
 
 export FLOW_ROOT FLOW_SRC FLOW_DIR RTL_DIR LANES SCAN_CHAINS CLOCK_PERIOD UTILIZATION CORE_SIZE PLACE_DENSITY THREADS
 export MACROS SPINE_UNITS STALL_REGISTER MACRO_SKEW ROUTE_PASSES
@@ -42,7 +43,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan pdn global_place scan_stitch resize detail_place place cts global_route \
-  detail_route final gds flow-report \
+  detail_route eco final gds views flow-report \
   check_floorplan check_floorplan_broken flow-clean FORCE
 
 synth: $(RESULTS)/1_synth.v
@@ -55,6 +56,7 @@ detail_place: $(RESULTS)/4_4_place.odb
 cts: $(RESULTS)/5_cts.odb
 global_route: $(RESULTS)/6_1_global_route.odb
 detail_route: $(RESULTS)/6_2_detail_route.odb
+eco: $(RESULTS)/6_3_eco.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 place flow-report: $(FLOW_DIR)/reports/4_place_timing.txt
@@ -139,9 +141,16 @@ $(STAMPS)/detail_route.inputs: $(RESULTS)/6_1_global_route.odb FORCE
 $(RESULTS)/6_2_detail_route.odb: $(STAMPS)/detail_route.inputs
 	$(call run_stage,detail_route)
 
+# Repair on the routed block, from extracted parasitics
+$(STAMPS)/eco.inputs: $(RESULTS)/6_2_detail_route.odb FORCE
+	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_2_detail_route.odb $(FLOW_SRC)/eco.tcl $(COMMON)
+
+$(RESULTS)/6_3_eco.odb: $(STAMPS)/eco.inputs
+	$(call run_stage,eco)
+
 # Fill, final database, netlist and parasitics
-$(STAMPS)/final.inputs: $(RESULTS)/6_2_detail_route.odb FORCE
-	@$(STAMP) $@ "" $(RESULTS)/6_2_detail_route.odb $(FLOW_SRC)/final.tcl $(COMMON)
+$(STAMPS)/final.inputs: $(RESULTS)/6_3_eco.odb FORCE
+	@$(STAMP) $@ "" $(RESULTS)/6_3_eco.odb $(FLOW_SRC)/final.tcl $(COMMON)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.inputs
 	$(call run_stage,final)
@@ -169,6 +178,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	echo "flow: gds took $$(( $$(date +%s) - start )) s, exit $$status"; \
 	if [ $$status -ne 0 ] || grep -q "ERROR" $(LOGS)/gds.log; then tail -20 $(LOGS)/gds.log; exit 1; fi
 	mv $(RESULTS)/6_final.partial.gds $@
+
+# Hand-off views, one session a corner
+VIEWS := $(foreach c,slow typ fast,$(FLOW_DIR)/views/ellesmere_rect_$(c).lib)
+views: $(VIEWS)
+$(FLOW_DIR)/views/ellesmere_rect_%.lib: $(RESULTS)/6_final.odb $(FLOW_SRC)/views.tcl
+	@mkdir -p $(LOGS) $(FLOW_DIR)/views
+	@echo "flow: views $*"
+	@VIEW_CORNER=$* $(OPENROAD) $(FLOW_SRC)/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
 # Placed timing report
 $(STAMPS)/report.inputs: $(RESULTS)/4_4_place.odb FORCE
