@@ -44,6 +44,42 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 puts "cts: [join_fences $block] tree buffers joined their fences"
+
+# Split every tree buffer that drives more than 8 pins
+# The tree builder left three at 16 (clkbuf_0_tck and two in the previous-row buffer's gated
+# tree, run signoff-1), over Liberty's fanout limit. Each group of at most 8 sinks, in x order,
+# gets a buffer of its own, so that all sinks of the net keep the same number of stages.
+set split_index 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set sinks [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $sinks] <= 8} continue
+  set sinks [lsort -command {apply {{a b} {
+    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+  }}} $sinks]
+  set group_count [expr {([llength $sinks] + 7) / 8}]
+  for {set group 0} {$group < $group_count} {incr group} {
+    set chunk [lrange $sinks [expr {$group * [llength $sinks] / $group_count}] \
+      [expr {($group + 1) * [llength $sinks] / $group_count - 1}]]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach iterm $chunk {
+      set box [$iterm getBBox]
+      incr sum_x [$box xMin]
+      incr sum_y [$box yMin]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set x [expr {$sum_x / [llength $chunk] / double($dbu)}]
+    set y [expr {$sum_y / [llength $chunk] / double($dbu)}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_split_$split_index -net_name clock_split_net_$split_index
+    incr split_index
+  }
+  puts "cts: [$inst getName] drove [llength $sinks] pins, split into $group_count groups"
+}
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -117,10 +153,15 @@ proc near_pin {inst pin} {
 }
 
 # Delay cell for a gap in ns, slow corner
+# The cell's rising delay at slow with a light load (0.72, 0.41, 0.33, 0.2 and 0.15 ns) is at
+# most 0.04 ns over the gap, so that pads stack towards the target instead of overshooting it:
+# with coarser steps the north-band macros swung between padded and unpadded and ended 0.13 ns
+# late (run route-2).
 proc pad_cell {gap} {
-  if {$gap > 0.55} { return sg13g2_dlygate4sd3_1 }
-  if {$gap > 0.3} { return sg13g2_dlygate4sd1_1 }
-  if {$gap > 0.15} { return sg13g2_buf_1 }
+  if {$gap > 0.68} { return sg13g2_dlygate4sd3_1 }
+  if {$gap > 0.37} { return sg13g2_dlygate4sd2_1 }
+  if {$gap > 0.29} { return sg13g2_dlygate4sd1_1 }
+  if {$gap > 0.16} { return sg13g2_buf_1 }
   return sg13g2_buf_4
 }
 set ::pad_index 0
@@ -149,19 +190,25 @@ proc unpad_pin {inst pin} {
 set port_net [[$block findBTerm clk] getNet]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set branch_index 0
-proc build_branch {block name port_net port_box members pin} {
+proc build_branch {block name port_net port_box members pin {groups {}}} {
   set dbu [$block getDbUnitsPerMicron]
   set root [place_buffer $block ${name}_root sg13g2_buf_16 [$port_box xMin] [expr {[$port_box yMin] - 20 * $dbu}]]
   [$root findITerm A] connect $port_net
   set root_net [buffer_net $block $root ${name}_root_net]
-  set sorted [lsort -command {apply {{a b} {
-    expr {[lindex [near_pin $a $::branch_pin] 0] - [lindex [near_pin $b $::branch_pin] 0]}
-  }}} $members]
-  set group_count [expr {([llength $sorted] + 7) / 8}]
+  # Members come in x order, in groups of at most 8, unless the caller gives the groups
+  if {[llength $groups] == 0} {
+    set sorted [lsort -command {apply {{a b} {
+      expr {[lindex [near_pin $a $::branch_pin] 0] - [lindex [near_pin $b $::branch_pin] 0]}
+    }}} $members]
+    set group_count [expr {([llength $sorted] + 7) / 8}]
+    for {set group 0} {$group < $group_count} {incr group} {
+      lappend groups [lrange $sorted [expr {$group * [llength $sorted] / $group_count}] \
+        [expr {($group + 1) * [llength $sorted] / $group_count - 1}]]
+    }
+  }
   set leaf_index 0
-  for {set group 0} {$group < $group_count} {incr group} {
-    set chunk [lrange $sorted [expr {$group * [llength $sorted] / $group_count}] \
-      [expr {($group + 1) * [llength $sorted] / $group_count - 1}]]
+  set group 0
+  foreach chunk $groups {
     set sum_x 0
     set sum_y 0
     foreach inst $chunk {
@@ -169,9 +216,24 @@ proc build_branch {block name port_net port_box members pin} {
       incr sum_x $x
       incr sum_y $y
     }
-    set branch [place_buffer $block ${name}_group_$group sg13g2_buf_16 \
-      [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]]
-    [$branch findITerm A] connect $root_net
+    set group_x [expr {$sum_x / [llength $chunk]}]
+    set group_y [expr {$sum_y / [llength $chunk]}]
+    set branch [place_buffer $block ${name}_group_$group sg13g2_buf_16 $group_x $group_y]
+    # Repeaters at most 400 um apart from the root to the group's buffer
+    # Unrepeated, the 2 mm from the clock pin to a column left its macros 0.3 to 0.5 ns late.
+    set root_x [$port_box xMin]
+    set root_y [expr {[$port_box yMin] - 20 * $dbu}]
+    set span [expr {abs($group_x - $root_x) + abs($group_y - $root_y)}]
+    set steps [expr {int(ceil($span / (400.0 * $dbu)))}]
+    set feed $root_net
+    for {set step 1} {$step < $steps} {incr step} {
+      set repeater [place_buffer $block ${name}_repeater_${group}_$step sg13g2_buf_16 \
+        [expr {$root_x + ($group_x - $root_x) * $step / $steps}] \
+        [expr {$root_y + ($group_y - $root_y) * $step / $steps}]]
+      [$repeater findITerm A] connect $feed
+      set feed [buffer_net $block $repeater ${name}_repeater_net_${group}_$step]
+    }
+    [$branch findITerm A] connect $feed
     set branch_net [buffer_net $block $branch ${name}_group_net_$group]
     foreach inst $chunk {
       lassign [near_pin $inst $pin] x y
@@ -184,6 +246,7 @@ proc build_branch {block name port_net port_box members pin} {
       }
       incr leaf_index
     }
+    incr group
   }
 }
 
@@ -193,10 +256,26 @@ proc build_branch {block name port_net port_box members pin} {
 # within 60 ps of its target at the slow corner.
 set macro_skew $::env(MACRO_SKEW)
 set macros $macro_clocks
+# The macros' branch has one group a column and one for the north band. In groups of x order
+# one group mixed a column with a north-band macro, whose long wire left the north-band
+# macros late (run route-2).
 set ::branch_pin A_CLK
-build_branch $block macro_clock $port_net $port_box $macros A_CLK
+set macro_groups {west {} east {} north {}}
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    dict lappend macro_groups north $inst
+  } elseif {[$box xMin] < $middle_x} {
+    dict lappend macro_groups west $inst
+  } else {
+    dict lappend macro_groups east $inst
+  }
+}
+build_branch $block macro_clock $port_net $port_box $macros A_CLK [dict values $macro_groups]
 set moved {}
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
   estimate_parasitics -placement
   set branches [measure_branches $block $top_gates $gate_parent]
   set target [mean [dict get $branches port:clk]]
