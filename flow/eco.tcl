@@ -1,0 +1,80 @@
+# Timing and electrical repair on the routed block
+# The parasitics are extracted from the routed wires and read for both corners. Repair then
+# changes cells and nets, only the nets whose pins changed or moved lose their wires, and the
+# router routes them again incrementally.
+
+source $::env(FLOW_SRC)/common.tcl
+
+open_stage_corners $results/6_2_detail_route.odb 1
+source $constraints/scan.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Routing layers as the routing stages have them
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+
+# Extracted parasitics for both corners
+# The extraction rules are nominal only, so both corners read the same file.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_3_eco_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/6_3_eco_before.spef
+}
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Pins, masters and places of every net, to find the nets that repair touches
+# A resized cell keeps its name and place but not its pin shapes, so its nets are routed again.
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    set special [$net isSpecial]
+    if {$special} continue
+    set members {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend members "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[join [$inst getLocation] ,]@[$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $members]
+  }
+  return $pins
+}
+set before [net_pins $block]
+
+# Repair slew, capacitance and fanout, then setup and hold
+# Margins as after the tree; the hold margin covers the difference between this extraction and
+# sign-off's, whose fast corner scales the capacitance by 0.88.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved
+set after [net_pins $block]
+set rerouted 0
+dict for {name members} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
+
+# Route the changed nets; the router also works on what the first route left
+detailed_route -output_drc $reports/6_3_eco_route_drc.rpt -droute_end_iter $::env(ROUTE_PASSES) -verbose 1
+
+# Supply pins of the new cells
+global_connect
+
+write_db $results/6_3_eco.odb
+puts "eco: done"
