@@ -9,7 +9,8 @@ source $constraints/scan.sdc
 # Global placement and repair kept each unit in its channel or the spine. With the fences kept,
 # the legalizer emptied the middle of the spine and moved its cells 130 um on average (up to
 # 720 um, wirelength +144%) once the rows were cut under the macros; without them it moves
-# cells 3.4 um on average (run route-3). Later stages add cells beside their loads.
+# cells 3.4 um on average (run route-3). Later stages add cells beside their loads. The
+# floorplan check reads the fences from reports/fences.txt, which the floorplan writes.
 foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }

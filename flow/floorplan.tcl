@@ -266,6 +266,19 @@ dict for {name count} $fenced {
   puts "floorplan: fence $name holds $count cells"
 }
 
+# Fence record for the floorplan check, since detailed placement drops the fences
+set handle [open $reports/fences.txt w]
+puts $handle "# Fences of the floorplan: name, box in DBU, member cells"
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set members {}
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] { lappend members [$inst getName] }
+  }
+  puts $handle [list [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members]
+}
+close $handle
+
 # Pins from the pin file
 puts "floorplan: pins"
 set die_x1 $die_width

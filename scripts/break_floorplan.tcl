@@ -26,4 +26,17 @@ set x [expr {[$die xMax] / 3}]
 odb::dbBox_create $pin $layer $x [expr {[$die yMax] - 1000}] [expr {$x + 200}] [$die yMax]
 puts "break_floorplan: tck moved to the north edge"
 
+# Move one cell of the spine's units 300 um into the north band
+set handle [open $flow_dir/reports/fences.txt]
+while {[gets $handle line] >= 0} {
+  if {[string index $line 0] eq "#"} continue
+  lassign $line name box members
+  if {$name ne "spine"} continue
+  set inst [$block findInst [lindex $members 0]]
+  lassign [$inst getLocation] x y
+  $inst setLocation $x [expr {[lindex $box 3] + 300000}]
+  puts "break_floorplan: [$inst getName] moved out of the spine"
+}
+close $handle
+
 write_db $flow_dir/broken/broken.odb

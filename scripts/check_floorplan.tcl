@@ -110,33 +110,60 @@ result macro_orientation $orientation_ok \
 result north_band [expr {[llength $north] == 2 && $band_ok}] "[llength $north] macros above the columns"
 
 # Keep-outs, fences for the channels and the spine
-set regions {}
+# Detailed placement drops the fences before legalizing, so the check reads them from
+# reports/fences.txt, which the floorplan writes with the units' cells as members, when the
+# database has none. A member counts as outside when it lies more than 20 um beyond its fence,
+# the reach within which repair cells join a fence.
+set fences {}
 foreach region [$block getRegions] {
-  dict set regions [$region getName] $region
+  set box [lindex [$region getBoundaries] 0]
+  set members {}
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] { lappend members [$inst getName] }
+  }
+  dict set fences [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members
+}
+set fence_file [file join [file dirname [file dirname $odb]] reports fences.txt]
+if {![dict size $fences] && [file exists $fence_file]} {
+  puts "check_floorplan: fences from $fence_file"
+  set handle [open $fence_file]
+  while {[gets $handle line] >= 0} {
+    if {[string index $line 0] eq "#"} continue
+    lassign $line name box members
+    dict set fences $name $box $members
+  }
+  close $handle
 }
 set fence_names {spine channel_0a channel_0b channel_1a channel_1b}
 set missing {}
 set strays 0
+set stray_names {}
+set reach [expr {20 * $dbu}]
 foreach name $fence_names {
-  if {![dict exists $regions $name]} {
+  if {![dict exists $fences $name]} {
     lappend missing $name
     continue
   }
-  set region [dict get $regions $name]
-  set box [lindex [$region getBoundaries] 0]
-  set group [lindex [$region getGroups] 0]
-  if {$group eq ""} {
-    lappend missing "$name (no group)"
+  dict for {box members} [dict get $fences $name] break
+  lassign $box x0 y0 x1 y1
+  if {![llength $members]} {
+    lappend missing "$name (no members)"
     continue
   }
-  foreach inst [$group getInsts] {
+  foreach member $members {
+    set inst [$block findInst $member]
+    if {$inst eq "NULL"} continue
     lassign [$inst getLocation] x y
-    if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} { incr strays }
+    if {$x < $x0 - $reach || $x >= $x1 + $reach || $y < $y0 - $reach || $y >= $y1 + $reach} {
+      incr strays
+      if {[llength $stray_names] < 3} { lappend stray_names $member }
+    }
   }
 }
 result keep_outs [expr {![llength $missing] && [llength [$block getBlockages]] >= 2}] \
   "fences missing: [expr {[llength $missing] ? $missing : {none}}], [llength [$block getBlockages]] blockages"
-result fence_members [expr {$strays == 0}] "$strays fenced cells outside their fence"
+result fence_members [expr {$strays == 0}] \
+  "$strays fenced cells more than 20 um outside their fence[expr {$strays ? " ([join $stray_names {, }])" : ""}]"
 
 # Pin sides and order from the pin file
 set handle [open $root/constraints/ellesmere_rect.pins]
