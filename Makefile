@@ -23,11 +23,11 @@ bench:
 early: $(RESULTS)/4_4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_4_place.odb -j $(SIGNOFF_THREADS) --out build/signoff/early
 
-# Whole sign-off of the routed block, then the own checks on its results
+# Whole sign-off of the routed block, then the own checks on its results and the hand-off views
 # The own checks run even when sign-off reports failures, so that every figure is on record.
 signoff: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/ellesmere_rect; status=$$?; \
-	$(MAKE) own-checks own-checks-broken || status=1; exit $$status
+	$(MAKE) own-checks own-checks-broken views || status=1; exit $$status
 
 own-checks: supply-em clock-trunks scan-shift four-state
 

@@ -13,11 +13,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Routing layers as the routing stages have them
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 
-# Extracted parasitics for both corners
+# Extracted parasitics for both corners, from the extraction session before this one
 # The extraction rules are nominal only, so both corners read the same file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_3_eco_before.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $results/6_3_eco_before.spef
 }

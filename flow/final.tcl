@@ -2,7 +2,7 @@
 
 source $::env(FLOW_SRC)/common.tcl
 
-open_stage_corners $results/6_3_eco.odb 1
+open_stage_corners $results/$::env(FINAL_INPUT) 1
 source $constraints/scan.sdc
 
 # Fill without decap cells

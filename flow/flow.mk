@@ -37,7 +37,7 @@ define run_stage
 	@mkdir -p $(LOGS) $(FLOW_DIR)/reports
 	@echo "flow: $(1)"
 	@start=$$(date +%s); \
-	$(OPENROAD) $(FLOW_SRC)/$(1).tcl > $(LOGS)/$(1).log 2>&1; status=$$?; \
+	$(2) $(OPENROAD) $(FLOW_SRC)/$(1).tcl > $(LOGS)/$(1).log 2>&1; status=$$?; \
 	echo "flow: $(1) took $$(( $$(date +%s) - start )) s, exit $$status"; \
 	if [ $$status -ne 0 ]; then tail -20 $(LOGS)/$(1).log; exit 1; fi
 endef
@@ -143,14 +143,20 @@ $(RESULTS)/6_2_detail_route.odb: $(STAMPS)/detail_route.inputs
 
 # Repair on the routed block, from extracted parasitics
 $(STAMPS)/eco.inputs: $(RESULTS)/6_2_detail_route.odb FORCE
-	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_2_detail_route.odb $(FLOW_SRC)/eco.tcl $(COMMON)
+	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_2_detail_route.odb $(FLOW_SRC)/eco.tcl $(FLOW_SRC)/extract.tcl $(COMMON)
 
 $(RESULTS)/6_3_eco.odb: $(STAMPS)/eco.inputs
+	$(call run_stage,extract,EXTRACT_ODB=6_2_detail_route.odb EXTRACT_SPEF=6_3_eco_before.spef)
 	$(call run_stage,eco)
 
 # Fill, final database, netlist and parasitics
-$(STAMPS)/final.inputs: $(RESULTS)/6_3_eco.odb FORCE
-	@$(STAMP) $@ "" $(RESULTS)/6_3_eco.odb $(FLOW_SRC)/final.tcl $(COMMON)
+# The repair stage is off by default: in run route-3 its incremental route left the tck trunk
+# without its Metal3 piece from the pin, an open that broke the extraction (empty *CONN).
+ECO ?= 0
+FINAL_INPUT := $(if $(filter 1,$(ECO)),6_3_eco.odb,6_2_detail_route.odb)
+export FINAL_INPUT
+$(STAMPS)/final.inputs: $(RESULTS)/$(FINAL_INPUT) FORCE
+	@$(STAMP) $@ "$(FINAL_INPUT)" $(RESULTS)/$(FINAL_INPUT) $(FLOW_SRC)/final.tcl $(COMMON)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.inputs
 	$(call run_stage,final)

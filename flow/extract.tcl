@@ -1,0 +1,12 @@
+# Parasitics of a routed database, in a session of its own
+# Extraction changes the router's wires in the session's database (the final stage writes its
+# views before it for that reason), and a detailed route after it stopped on non-orthogonal
+# wires (DRT-1010, run route-3). So the repair stage reads the SPEF that this session writes.
+
+source $::env(FLOW_SRC)/common.tcl
+
+read_db $results/$::env(EXTRACT_ODB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/$::env(EXTRACT_SPEF)
+puts "extract: done"
