@@ -115,8 +115,8 @@ Hand-off views
 View              Content
 ================= ===========================================================
 GDS               Final layout, Metal1 to TopMetal1
-LEF               Abstract with outline, pins, routing blockages up to
-                  TopMetal1, and the taps as power pins
+LEF               Abstract with outline, pins, obstructions up to
+                  TopMetal1, and the TopMetal1 straps as VDD and VSS pins
 Liberty           Timing model of the ports at the sign-off corners
 Netlist           Scan-stitched Verilog netlist with the macro instances
 SPEF              Extracted parasitics at the sign-off corners
@@ -126,7 +126,11 @@ IR and EM reports Static IR drop of both rails, supply EM per layer and tap,
                   and the clock-trunk check
 ================= ===========================================================
 
-The views are built by the Makefile from the final routed database. Figures
+The views are built by the Makefile from the final routed database (``make
+views``, which ``make signoff`` runs after the sign-off run): the LEF by
+OpenROAD's abstract writer, and one Liberty timing model a corner, each in a
+session of its own with that corner alone loaded, in ``func`` mode, from the
+flow's extracted SPEF. The models keep the SDC's input driving cell. Figures
 in them that rest on the kit's abstract SRAM models are estimates.
 
 Scan and test

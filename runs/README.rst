@@ -110,7 +110,25 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - 33,624 router violations
      - 4.25 die
      - n/a
+   * - route-3
+     - 3ee59c7
+     - GDS
+     - -0.01 (after the tree)
+     - -0.02
+     - +0.04
+     - 16, then 0 router violations
+     - 4.25 die
+     - 69,692 before fill
+   * - signoff-2
+     - 3ee59c7
+     - whole sign-off
+     - -1.85
+     - see record
+     - -0.23 (fast)
+     - 0 router violations
+     - 4.25 die
+     - n/a
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``model-1.rst``, ``route-1.rst``, ``bench-2.rst``, ``logic-1.rst``,
-``route-2.rst``, ``signoff-1.rst``.
+``route-2.rst``, ``signoff-1.rst``, ``route-3.rst``, ``signoff-2.rst``.
