@@ -45,6 +45,17 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf sg13g2_buf_16 \
   -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 puts "cts: [join_fences $block] tree buffers joined their fences"
 
+# A sorted list in even groups of at most 8, the fanout limit
+proc groups_of_8 {items} {
+  set count [expr {([llength $items] + 7) / 8}]
+  set groups {}
+  for {set group 0} {$group < $count} {incr group} {
+    lappend groups [lrange $items [expr {$group * [llength $items] / $count}] \
+      [expr {($group + 1) * [llength $items] / $count - 1}]]
+  }
+  return $groups
+}
+
 # Split every tree buffer that drives more than 8 pins
 # The tree builder left three at 16 (clkbuf_0_tck and two in the previous-row buffer's gated
 # tree, run signoff-1), over Liberty's fanout limit. Each group of at most 8 sinks, in x order,
@@ -59,10 +70,8 @@ foreach inst [$block getInsts] {
   set sinks [lsort -command {apply {{a b} {
     expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
   }}} $sinks]
-  set group_count [expr {([llength $sinks] + 7) / 8}]
-  for {set group 0} {$group < $group_count} {incr group} {
-    set chunk [lrange $sinks [expr {$group * [llength $sinks] / $group_count}] \
-      [expr {($group + 1) * [llength $sinks] / $group_count - 1}]]
+  set groups [groups_of_8 $sinks]
+  foreach chunk $groups {
     set sum_x 0
     set sum_y 0
     set pins {}
@@ -78,7 +87,7 @@ foreach inst [$block getInsts] {
       -buffer_name clock_split_$split_index -net_name clock_split_net_$split_index
     incr split_index
   }
-  puts "cts: [$inst getName] drove [llength $sinks] pins, split into $group_count groups"
+  puts "cts: [$inst getName] drove [llength $sinks] pins, split into [llength $groups] groups"
 }
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -197,14 +206,9 @@ proc build_branch {block name port_net port_box members pin {groups {}}} {
   set root_net [buffer_net $block $root ${name}_root_net]
   # Members come in x order, in groups of at most 8, unless the caller gives the groups
   if {[llength $groups] == 0} {
-    set sorted [lsort -command {apply {{a b} {
+    set groups [groups_of_8 [lsort -command {apply {{a b} {
       expr {[lindex [near_pin $a $::branch_pin] 0] - [lindex [near_pin $b $::branch_pin] 0]}
-    }}} $members]
-    set group_count [expr {([llength $sorted] + 7) / 8}]
-    for {set group 0} {$group < $group_count} {incr group} {
-      lappend groups [lrange $sorted [expr {$group * [llength $sorted] / $group_count}] \
-        [expr {($group + 1) * [llength $sorted] / $group_count - 1}]]
-    }
+    }}} $members]]
   }
   set leaf_index 0
   set group 0

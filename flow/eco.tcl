@@ -8,7 +8,6 @@ source $::env(FLOW_SRC)/common.tcl
 open_stage_corners $results/6_2_detail_route.odb 1
 source $constraints/scan.sdc
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Routing layers as the routing stages have them
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
