@@ -803,6 +803,84 @@ module ellesmere_rect_tb;
     run_tile(tile, 400000);
     check(tallest > 16 && widest_group >= 16,
           $sformatf("steep scenes too gentle: %0d rows a cell, groups %0d rows apart", tallest, widest_group));
+    test_held_first_cell();
+  endtask
+
+  // Hold the stream in the first cell of a tile while the loader prefetches a second cell
+  // that slopes steeply away from it. Prefetch must leave every slot that holds a row of the
+  // held cell, also a row that the second cell's range leaves out, whatever ranges the tile
+  // before left behind.
+  task automatic test_held_first_cell();
+    tile_t tile;
+    post_t posts [];
+    tile_summary_t summary;
+    cell_t first;
+    cell_t second;
+    int slot_row [16];
+    int first_fill;
+    int held_rows [$];
+    longint quiet_from;
+
+    // Run a tile whose only cell needs rows 0 and 1
+    tile = new_tile();
+    tile.width = 1;
+    tile.height = 1;
+    tile.frame_rows = 64;
+    tile.dem_base = 32'h182000;
+    tile.pose = '{8 * 8192, 0, 0, 100 * 8192, 0, 4096, 0, 2048, 0, 0, 0, 8192};
+    flat_terrain(tile);
+    run_tile(tile, 100000);
+
+    // First cell on rows 0 to 5, second cell from row 4 down to row 19
+    tile.width = 2;
+    tile.dem_base = 32'h183000;
+    tile.pose = '{8 * 8192, 8 * 8192, 0, 100 * 8192, 4 * 8192, 0, 128, 2048, 0, 0, 0, 8192};
+    flat_terrain(tile);
+    memory.write_height(post_address(tile, 2, 0), 640);
+    memory.write_height(post_address(tile, 2, 1), 640);
+    summary = '{default: 0};
+    project_tile(tile, memory, posts, summary);
+    first = make_cell(tile, posts, 0, 0);
+    second = make_cell(tile, posts, 1, 0);
+
+    // Slow the read port, so that the lanes reach the first cell's rows between row fills,
+    // then hold the stream and wait until the port has been quiet for a while
+    u_memory.latency = 80;
+    program_tile(tile);
+    first_fill = u_memory.fill_addresses.size();
+    u_sink.ready_percent = 0;
+    start_tile(tile, summary);
+    quiet_from = clk_cycle;
+    while (u_memory.cycle - u_memory.last_activity_cycle < 400
+           || u_memory.fill_addresses.size() == first_fill) begin
+      repeat (50) @(posedge clk);
+      if (clk_cycle - quiet_from > 20000)
+        break;
+    end
+    for (int k = first_fill; k < u_memory.fill_addresses.size(); k++)
+      if (u_memory.fill_addresses[k] % 1024 == 0)
+        held_rows.push_back(int'(u_memory.fill_addresses[k] / 1024));
+    $display("[%0t] %s: stream held in a first cell of rows %0d to %0d, %0d rows fetched for it and a second cell of rows %0d to %0d",
+             $time, run_name, first.row_first, first.row_last, held_rows.size(), second.row_first,
+             second.row_last);
+
+    // Check that no row went into a slot given to a row of the held cell
+    foreach (slot_row[s])
+      slot_row[s] = -1;
+    foreach (held_rows[k]) begin
+      int row;
+      int slot;
+      row = held_rows[k];
+      slot = row % 16;
+      check(slot_row[slot] < first.row_first || slot_row[slot] > first.row_last || slot_row[slot] == row,
+            $sformatf("row %0d fetched into slot %0d over row %0d of the held first cell", row, slot,
+                      slot_row[slot]));
+      slot_row[slot] = row;
+    end
+
+    u_sink.ready_percent = 100;
+    finish_tile(100000, 1'b0);
+    u_memory.latency = 10;
   endtask
 
   // Frame and tile edges, invalid posts, narrow tiles and awkward DEM addresses
