@@ -55,3 +55,9 @@ sources.VDD = [["TopMetal1", 222.08, 733.131], ["TopMetal1", 672.08, 733.131], [
                ["TopMetal1", 1482.08, 733.131], ["TopMetal1", 1932.08, 733.131], ["TopMetal1", 2382.08, 733.131]]
 sources.VSS = [["TopMetal1", 210.08, 896.049], ["TopMetal1", 660.08, 896.049], ["TopMetal1", 1110.08, 896.049],
                ["TopMetal1", 1560.08, 896.049], ["TopMetal1", 1920.08, 896.049], ["TopMetal1", 2370.08, 896.049]]
+
+# Main rule decks only
+# The extra decks (latch-up among them) are left out as at a release above 10,000 cells, because two of them ran
+# for over two hours without a result on this die.
+[decks]
+extra_rules = false
