@@ -28,7 +28,7 @@ early: $(RESULTS)/4_4_place.odb
 # check-opens-broken shows the flow's open check failing on a routed database with a cut port wire.
 signoff: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/ellesmere_rect; status=$$?; \
-	$(MAKE) own-checks own-checks-broken check-opens-broken views || status=1; exit $$status
+	$(MAKE) -k own-checks own-checks-broken check-opens-broken views || status=1; exit $$status
 
 own-checks: supply-em clock-trunks scan-shift four-state
 

@@ -73,7 +73,7 @@ result and the run record that holds it.
      - bist (start and select changed in one Update-DR), resets (each side
        reset in mid-handshake), sign-off clock-domain crossing check
      - bench passes (bench-1); crossings passes 17 of 17 in all four modes
-       (logic-1, signoff-1, signoff-2, signoff-3)
+       (logic-1, signoff-1 to signoff-4)
    * - R7
      - A core reset with four bursts outstanding leaves 54 beats owed, and
        the next height burst on the same ID takes them
@@ -93,7 +93,7 @@ result and the run record that holds it.
        through each chain on the final netlist
      - scan shift passes on all 14 chains of the final netlist; shift setup
        passes at every corner, shift hold misses by up to 0.20 ns at fast,
-       as in ``func`` (signoff-3)
+       as in ``func`` (signoff-4)
    * - R9
      - At three lanes, 16 cycles a post give 0.67 pixel a lane a cycle on a
        tile one cell wide
@@ -139,18 +139,19 @@ result and the run record that holds it.
        against the first IR run
      - supply EM script (``make supply-em``), tap table
      - passes: 12.1 to 18.0 mA a tap at 1.25 times the workload, and every
-       strap and via array under 48% of the derated limit (signoff-3); two
-       Metal1 pieces at one register's supply pin fail (108.7%), see
-       ``signoff/pending``
+       strap and via array under 48% of the derated limit (signoff-4); two
+       Metal1 pieces between a clock leaf buffer's and a register's supply
+       pins fail (108.7%), see ``signoff/pending``
    * - R15
      - Only ``clk`` had the double-width trunk and its current check, so
        the other trunks were at minimum width
      - minor
      - All three trunks get the rule and the check
      - trunk script (``make clock-trunks``)
-     - open: current at most 6.9% of the derated limit, but 9 short Metal2
+     - open: current at most 6.8% of the derated limit, but 9 short Metal2
        pieces at pins are at minimum width, where the detailed router tapers
-       the rule's wires (signoff-3; 10 in signoff-2, 50 in signoff-1)
+       the rule's wires (signoff-3 and signoff-4; 10 in signoff-2, 50 in
+       signoff-1)
    * - R16
      - The stall budget allowed 0.45 ns of A_MEN setup against about
        0.65 ns at the slew of a 1.1 mm net, and left out the early macro

@@ -146,8 +146,26 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - 0 router violations
      - 4.25 die
      - n/a
+   * - route-5
+     - 7bf13c3
+     - GDS, clean build
+     - -0.06 (after the tree)
+     - -0.29
+     - -0.14 (after the tree)
+     - 24, then 0 router violations
+     - 4.25 die
+     - 70,919 before fill
+   * - signoff-4
+     - 7bf13c3
+     - whole sign-off
+     - -1.64
+     - see record
+     - -0.20 (fast)
+     - 0 router violations
+     - 4.25 die
+     - n/a
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``model-1.rst``, ``route-1.rst``, ``bench-2.rst``, ``logic-1.rst``,
 ``route-2.rst``, ``signoff-1.rst``, ``route-3.rst``, ``signoff-2.rst``,
-``route-4.rst``, ``signoff-3.rst``.
+``route-4.rst``, ``signoff-3.rst``, ``route-5.rst``, ``signoff-4.rst``.
