@@ -479,10 +479,11 @@ the core is then rounded to whole sites and rows.
 
 ::
 
-   north:  m_axi_ (AR, R)         clk  rst_n          m_axis_
+   north:  m_axi_ (AR, R)              clk  rst_n              m_axis_
    +-------------------------------------------------------------------+
-   | s_axil_  register file,  height stage  projection  read master,   |
-   | irq      TAP             256x32        256x48      packer         |
+   |                        | height stage | projection |              |
+   | s_axil_                | 256x32       | 256x48     |              |
+   | irq      register file, TAP, projection unit, read master, packer |
    | JTAG                                                              |
    +--------------------+---------------------------+------------------+
    | LC0.0 pins south   | lane 0    row tags,       | LC1.0 pins south |
@@ -506,6 +507,12 @@ columns) and holds both lanes, the row tags and stall register, triangle
 setup, the edge walker, the row loader (the fill pipeline) and the MBIST
 controller. The north band holds the interfaces, the register file, the TAP,
 the read master, the output packer, the projection unit and its two macros.
+The two macros sit against the north core edge with their pins down, the
+``m_axi_`` ports west of them and the ``m_axis_`` ports east, so that no cell
+can be placed above a macro. With the macros in the middle of the band (run
+route-5), the height stage's write data and the divider's leaf clock buffers
+were placed above them, and their nets went round the macros (1,280 um of
+wire for a 47 x 148 um pin box, and clock pins at 156 ps of slew).
 Fill data runs from the north edge down the spine and into the four
 channels, and each lane's read data runs from its two channels into the
 spine. The row loader and the MBIST controller sit in the spine because
@@ -520,6 +527,11 @@ legalizer emptied the middle of the spine inside its fence and moved the
 spine's cells 130 um on average, against 3.4 um without the fences (run
 route-3). Cells that later stages add go beside their loads. Over the macros only Metal5 and TopMetal1 are free
 for routing.
+
+Every port gets a buffer beside it before the repair after placement,
+because sign-off wants a buffer at each port that switches, and the repair
+alone left 127 ports on logic (run signoff-4). The clock ports are left to
+the tree, and the constant outputs to their tie cells.
 
 The macros are clocked 0.8 ns ahead of the mean register arrival of ``clk``
 at the slow corner, on both A_CLK and A_BIST_CLK. Their branch starts at the

@@ -171,7 +171,9 @@ foreach lane {0 1} {
   }
 }
 
-# North band macros, pins down, centred on the outline
+# North band macros, pins down, centred on the outline and against the north core edge
+# Nothing may be placed above them: with the macros in the middle of the band, nets to their pins
+# went round them from cells placed above (run route-5).
 set height_stage ""
 set previous_row ""
 foreach inst $macros {
@@ -184,7 +186,7 @@ if {$height_stage eq "" || $previous_row eq ""} {
   error "floorplan: north band macros not found"
 }
 set band_height [expr {$core_y1 - $column_top}]
-set north_y [expr {$column_top + ($band_height - 118.78) / 2}]
+set north_y [expr {$row_height * floor(($core_y1 - 118.78) / $row_height)}]
 set middle [expr {($core_x0 + $core_x1) / 2}]
 set north_gap 40.0
 place_macro -macro_name [$height_stage getName] \

@@ -12,6 +12,11 @@ set block [ord::get_db_block]
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 
+# Buffer every port
+# Sign-off wants a buffer or pad at each port that switches, and repair left 127 ports on logic
+# (run signoff-4).
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
