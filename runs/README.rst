@@ -164,8 +164,26 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - 0 router violations
      - 4.25 die
      - n/a
+   * - route-6
+     - 7bf13c3, floorplan of d992f35
+     - GDS
+     - +0.02 (after the tree)
+     - 0.00
+     - +0.05 (after the tree)
+     - 24, then 0 router violations
+     - 4.25 die
+     - n/a
+   * - signoff-6
+     - 7bf13c3, floorplan of d992f35
+     - sign-off, eight checks
+     - -0.18
+     - see record
+     - -0.08 (fast)
+     - 0 router violations
+     - 4.25 die
+     - n/a
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``model-1.rst``, ``route-1.rst``, ``bench-2.rst``, ``logic-1.rst``,
 ``route-2.rst``, ``signoff-1.rst``, ``route-3.rst``, ``signoff-2.rst``,
-``route-4.rst``, ``signoff-3.rst``, ``route-5.rst``, ``signoff-4.rst``.
+``route-4.rst``, ``signoff-3.rst``, ``route-5.rst``, ``signoff-4.rst``, ``route-6.rst`` (with signoff-6).
