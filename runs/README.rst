@@ -164,6 +164,15 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - 0 router violations
      - 4.25 die
      - n/a
+   * - signoff-5
+     - 7bf13c3
+     - whole sign-off, recorded
+     - -1.64
+     - see signoff-4
+     - -0.20 (fast)
+     - 0 router violations
+     - 4.25 die
+     - n/a
    * - route-6
      - 7bf13c3, floorplan of d992f35
      - GDS
@@ -186,4 +195,8 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
 Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``model-1.rst``, ``route-1.rst``, ``bench-2.rst``, ``logic-1.rst``,
 ``route-2.rst``, ``signoff-1.rst``, ``route-3.rst``, ``signoff-2.rst``,
-``route-4.rst``, ``signoff-3.rst``, ``route-5.rst``, ``signoff-4.rst``, ``route-6.rst`` (with signoff-6).
+``route-4.rst``, ``signoff-3.rst``, ``route-5.rst``, ``signoff-4.rst`` (with signoff-5), ``route-6.rst`` (with signoff-6).
+
+``signoff.csv`` holds the figures that sign-off's record check compares. It is
+written by ``signoff run signoff/ellesmere_rect.toml --record`` (run
+signoff-5, on route-5) and is not edited by hand.

@@ -60,6 +60,12 @@ more mutant is caught. The electrical check's ``port_buffers`` item failed
 in signoff-3 as well and was left out of that record: 127 ports (``irq``,
 ``m_axi_araddr[22]`` and others) meet logic with no buffer between.
 
+signoff-5 ran the same configuration with ``--record`` on the same block
+(``-j 10``, 35 minutes, with the antenna row taken out). Its verdict is
+``SIGNOFF OPEN``: 25 checks pass, mutants, slack, clocks and electrical are
+open with the figures above, and record wrote 16 figures to
+``runs/signoff.csv``.
+
 Timing
 ------
 
