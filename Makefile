@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/ellesmere_rect.toml
 SIGNOFF_THREADS ?= 8
 
 .PHONY: all test bench early model ci unit-bench bench-lanes3 model-selftest place-image route-image \
-  signoff own-checks own-checks-broken placed-checks
+  signoff own-checks own-checks-broken placed-checks clock-skew
 
 all: gds
 
@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/em.mk
 include flow/netlist_checks.mk
 include flow/handoff.mk
+include tests/lockstep.mk
 
 # Testbench on the RTL, with mutants
 test:
@@ -29,7 +30,11 @@ early: $(RESULTS)/4_4_place.odb
 # check-opens-broken shows the flow's open check failing on a routed database with a cut port wire.
 signoff: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/ellesmere_rect; status=$$?; \
-	$(MAKE) -k own-checks own-checks-broken check-opens-broken handoff handoff-broken || status=1; exit $$status
+	$(MAKE) -k own-checks own-checks-broken check-opens-broken handoff handoff-broken clock-skew || status=1; exit $$status
+
+# Skew allowance between the core clock pins, from the sign-off run's timing sessions
+clock-skew:
+	scripts/clock_skew.sh build/signoff/ellesmere_rect build/clock_skew
 
 own-checks: supply-em clock-trunks scan-shift four-state
 
@@ -43,7 +48,7 @@ placed-checks:
 model:
 	$(MAKE) -C model/murphi
 
-ci: test place early check_floorplan check_floorplan_broken placed-checks
+ci: lockstep lockstep-broken test place early check_floorplan check_floorplan_broken placed-checks
 
 # Own benches outside sign-off
 unit-bench:

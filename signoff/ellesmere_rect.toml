@@ -10,12 +10,15 @@ gds = "build/flow/results/6_final.gds"
 # Kit memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/macros/rect_sram_model.sv", "tb/macros/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/macros/rect_sram_model.sv", "tb/macros/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/macros/rect_sram_model.sv", "tb/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 # Modes
 [[mode]]
