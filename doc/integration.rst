@@ -69,16 +69,58 @@ In scan shift, ``clk`` and ``s_axil_aclk`` both run at 25 MHz (40 ns) from
 one source with their edges aligned, and ``tck`` stays at 50 ns.
 
 The block constrains both core clocks at their pins with ``clk`` rising at
-0 ns and ``s_axil_aclk`` rising at 0 ns and falling at 8.333 ns, and it times
-every path between the two domains from there. You must therefore deliver
-``s_axil_aclk`` so that each of its rising edges reaches its pin together
-with a rising edge of ``clk`` at the ``clk`` pin. Its falling edge then
-comes with the ``clk`` edge in between. Any skew between the two pins at the
-block comes off the slack of the paths between the domains. In the chip's
-constraints, define ``s_axil_aclk`` as a clock generated from the source of
-``clk`` and divided by two. The AXI4-Lite ports and ``irq`` are then timed
-on the divided clock, with its phase at the block boundary, and the period
-is exactly twice that of ``clk``.
+0 ns and ``s_axil_aclk`` rising at 0 ns and falling at 8.333 ns. There are no
+clock groups, false paths or delay limits between the two, so every path
+from one domain to the other is timed as a single-cycle path between the
+nearest rising edges. You must therefore deliver ``s_axil_aclk`` so that each
+of its rising edges reaches its pin together with a rising edge of ``clk`` at
+the ``clk`` pin. In the chip's constraints, define ``s_axil_aclk`` as a clock
+generated from the source of ``clk`` and divided by two. The AXI4-Lite ports
+and ``irq`` are then timed on the divided clock, with its phase at the block
+boundary, and the period is exactly twice that of ``clk``.
+
+Skew between the core clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``func``, 38 endpoints in ``s_axil_aclk`` take data from ``clk`` (the read
+data, the handshake and status bits and the core's reset notice), and 536
+endpoints in ``clk`` take data from ``s_axil_aclk`` (the shadow tile
+registers and the register file's reset notice). Skew here is the arrival of
+a rising edge at the ``s_axil_aclk`` pin less that of the aligned ``clk``
+edge at the ``clk`` pin. When ``s_axil_aclk`` comes late, paths launched by
+``clk`` lose hold slack and paths launched by ``s_axil_aclk`` lose setup
+slack. When it comes early, the other two lose. The two clocks enter at
+separate pins, so no common path is credited and the slack moves by exactly
+the skew.
+
+You must keep the skew within these limits at each corner:
+
+========= ============================== ==============================
+Corner    ``s_axil_aclk`` late, at most  ``s_axil_aclk`` early, at most
+========= ============================== ==============================
+Slow      0.382 ns                       0.374 ns
+Typical   0.229 ns                       0.217 ns
+Fast      0.138 ns                       0.133 ns
+========= ============================== ==============================
+
+Both limits are set by hold. The late one comes from ``scan_in[13]`` into
+the first flop of scan chain 13, which runs on ``s_axil_aclk`` while the scan
+ports are timed against ``clk``. Counting the functional registers alone
+(``u_tile_control.start_acknowledge`` to ``u_registers.start_request``), the
+late limits are 0.565, 0.337 and 0.195 ns. The early one comes from
+``u_registers.next_pose[64]`` to ``u_tile_control.pose[232]``. The setup
+slacks between the domains are 1.398 ns or more and do not bind. The limits
+are the worst slacks over all four modes, rounded down to the picosecond,
+with sign-off's 5% derates and clock uncertainty (50 ps hold, 250 ps setup)
+left in place, so the uncertainty stays in reserve. They assume each clock
+pin is driven as in sign-off (``sg13g2_buf_2``).
+
+The chip's own timing cannot check this skew, because the Liberty views hold
+only the port arcs. ``make clock-skew`` (``scripts/clock_skew.sh``) reruns
+each of sign-off's timing sessions with reports of the paths between the two
+clocks in place of its own, checks that each session still gives sign-off's
+worst slacks, and prints the table. The figures above come from it on
+route-11's sign-off results (commit c72f294).
 
 The clock arrives at the registers inside the block after the following
 mean delays from its pin, taken over the registers on port paths (route-10,
@@ -470,6 +512,3 @@ clock than the tree's (useful skew, design specification, Floorplan); none
 of them has a data path from an input port or a path to an output port, and in shift mode, where
 every scan flop counts as a port register through ``scan_en``, the latest of
 them arrives 0.62 ns after the mean, inside sign-off's 1.2 ns window.
-
-The allowed skew between the ``clk`` and ``s_axil_aclk`` pins is not yet
-measured.
