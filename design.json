@@ -91,7 +91,8 @@
       "+test=resets",
       "+test=jtag",
       "+test=bist",
-      "+test=newframe"
+      "+test=newframe",
+      "+test=faults +sram_fault_passes"
     ]
   },
   "spec": "doc/specification.rst",

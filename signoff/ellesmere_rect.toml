@@ -64,3 +64,25 @@ sources.VSS = [["TopMetal1", 210.08, 896.049], ["TopMetal1", 660.08, 896.049], [
 # for over two hours without a result on this die.
 [decks]
 extra_rules = false
+
+# Fault cases: each patch removes a detecting element or background of the memory BIST,
+# and the faults run must then miss a fault that the models inject
+[[fault]]
+patch = "tb/fault_patches/no_checkerboard.patch"
+fails = "bench:run/test=faults,sram_fault_passes"
+
+[[fault]]
+patch = "tb/fault_patches/no_complement_compare.patch"
+fails = "bench:run/test=faults,sram_fault_passes"
+
+[[fault]]
+patch = "tb/fault_patches/final_read_only.patch"
+fails = "bench:run/test=faults,sram_fault_passes"
+
+[[fault]]
+patch = "tb/fault_patches/down_elements_upward.patch"
+fails = "bench:run/test=faults,sram_fault_passes"
+
+[[fault]]
+patch = "tb/fault_patches/no_m3_compare.patch"
+fails = "bench:run/test=faults,sram_fault_passes"

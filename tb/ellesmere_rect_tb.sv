@@ -1762,6 +1762,110 @@ module ellesmere_rect_tb;
     check(u_sink.tiles_seen == 2, $sformatf("%0d tiles seen, expected 2", u_sink.tiles_seen));
   endtask
 
+  // In the models' rotation macro i holds a fault of class (pass + i) mod 5
+  localparam int FAULT_CLASSES = 5;
+  localparam int FAULT_PASSES = 5;
+
+  // A pass is ten operations a word over 512 addresses for each of two backgrounds. The limit
+  // adds the request synchronizer, the hold before the enable, the guards and the drain.
+  localparam longint BIST_PASS_CYCLES = 2 * 10 * 512;
+  localparam longint BIST_PASS_LIMIT = BIST_PASS_CYCLES + 256;
+
+  // Macro and subtype of +sram_fault=SUBTYPE,INDEX,WORD,BIT, or index -1
+  task automatic single_fault(output int index, output string subtype);
+    string text;
+    int first;
+    int second;
+    index = -1;
+    subtype = "";
+    if (!$value$plusargs("sram_fault=%s", text))
+      return;
+    first = -1;
+    second = -1;
+    for (int k = 0; k < text.len(); k++)
+      if (text[k] == ",") begin
+        if (first < 0)
+          first = k;
+        else if (second < 0)
+          second = k;
+      end
+    if (first < 0 || second < 0) begin
+      fail($sformatf("unreadable +sram_fault=%s", text));
+      return;
+    end
+    subtype = text.substr(0, first - 1);
+    index = text.substr(first + 1, second - 1).atoi();
+  endtask
+
+  // BIST passes over every macro while the models inject faults
+  task automatic test_faults();
+    logic [13:0] every;
+    logic [13:0] expected;
+    bit rotation;
+    int single_index;
+    string single_subtype;
+    measure_lanes();
+    every = 14'((1 << (status_length - 2)) - 1);
+    rotation = $test$plusargs("sram_fault_passes");
+    single_fault(single_index, single_subtype);
+
+    // Every selected macro that holds a fault must report it
+    if (rotation)
+      expected = every;
+    else if (single_index >= 0)
+      expected = 14'(1 << single_index) & every;
+    else
+      expected = 14'h0;
+    if (rotation)
+      $display("[%0t] %s: rotation of fault classes over %0d macros, fail bits expected 0x%04h",
+               $time, run_name, status_length - 2, expected);
+    else
+      $display("[%0t] %s: fault %s in macro %0d, fail bits expected 0x%04h", $time, run_name,
+               single_index >= 0 ? single_subtype : "none", single_index, expected);
+
+    for (int pass = 0; pass < FAULT_PASSES; pass++) begin
+      logic [15:0] status;
+      logic [63:0] data_out;
+      logic [13:0] fail_bits;
+      longint start;
+      string classes;
+
+      bist_request(every, 1'b0, 1'b1);
+      start = clk_cycle;
+
+      // Check halfway that the pass was accepted
+      repeat (BIST_PASS_CYCLES / 2) @(posedge clk);
+      bist_status(status);
+      check(status[1:0] == 2'b01, $sformatf("faults pass %0d: MBIST_STATUS 0x%04h halfway, not busy",
+                                            pass, status));
+
+      // Poll only near the end, with the instruction left at MBIST_STATUS
+      while (clk_cycle - start < BIST_PASS_CYCLES - 200)
+        @(posedge clk);
+      do begin
+        jtag_data(status_length, 64'h0, data_out);
+        status = data_out[15:0];
+      end while (!status[1] && clk_cycle - start <= BIST_PASS_LIMIT);
+      fail_bits = status[15:2] & every;
+
+      classes = "";
+      for (int macro = 0; macro < status_length - 2; macro++)
+        classes = {classes, rotation ? $sformatf(" %0d", (pass + macro) % FAULT_CLASSES)
+                                     : macro == single_index ? " x" : " -"};
+      $display("[%0t] %s: pass %0d done after %0d cycles, classes by macro%s, fail bits 0x%04h",
+               $time, run_name, pass, clk_cycle - start, classes, fail_bits);
+      if (!status[1] || status[0])
+        fail($sformatf("faults pass %0d: not done after %0d cycles, MBIST_STATUS 0x%04h", pass,
+                       BIST_PASS_LIMIT, status));
+      else
+        check(fail_bits == expected,
+              $sformatf("faults pass %0d: fail bits 0x%04h, expected 0x%04h, missing 0x%04h, extra 0x%04h",
+                        pass, fail_bits, expected, expected & ~fail_bits, fail_bits & ~expected));
+
+      bist_request(every, 1'b0, 1'b0);
+    end
+  endtask
+
   // Watchdog
   initial begin
     longint limit_ns;
@@ -1803,6 +1907,7 @@ module ellesmere_rect_tb;
       "resets": test_resets();
       "jtag": test_jtag();
       "bist": test_bist();
+      "faults": test_faults();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
