@@ -5,7 +5,10 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pins against the floorplan, timing across boundaries and
 corners, clocks, power, and the design's own hazards. R1 to R16 are the
 findings of the first review, and S1 to S5 those of the second review of the
-plan. Every fix is in the design specification. The Status column gives the
+plan. M1 and M2 come from the memory fault list in the design specification
+(Test) and from its reading, by a reader who had no part in it, against the
+BIST controller and collar RTL, the macros' datasheets and the kit's
+netlists. Every fix is in the design specification. The Status column gives the
 result and the run record that holds it.
 
 .. list-table::
@@ -211,3 +214,35 @@ result and the run record that holds it.
      - edges (DEM bases at each 16-byte offset), the testbench's AXI slave
        failing any burst over a 4 KB boundary in all runs
      - passes (bench-1)
+   * - M1
+     - The collar's checkerboard is meant to put opposite values in
+       neighbouring cells, but with four words a row and column groups that
+       are not mirrored, cells in adjacent rows and cells where two column
+       groups meet get equal values
+     - minor
+     - None in this release. Every listed fault between neighbouring cells
+       lies between two words and is detected by March C- on either
+       background. A physical checkerboard needs a third background (the
+       value XOR A[0] XOR A[2]), a change to the controller and collars after
+       RTL freeze.
+     - Design specification (Test, array arrangement), class 3 of run
+       faults (bridges across adjacent rows and adjacent groups)
+     - open, for a later release
+   * - M2
+     - The first memory fault list had five errors (idempotent coupling
+       also needs M5, equal-state coupling between bits of one word needs the
+       solid background, the column order and group mirroring are in the
+       netlists, so adjacent groups get equal values, and a physical
+       checkerboard cannot keep the bit term), six omissions (an address
+       reaching no word, single-read faults, coupling between bits of one
+       word, A_CLK, injected subtypes narrower than the list) and seven
+       wording faults
+     - serious
+     - The list, the arrangement and the fault classes were rewritten from
+       the reading. An address reaching no word, single-read faults and
+       coupling between bits b and b+1 became injected subtypes, and the
+       subtype now depends on the macro and the seed only, so that every
+       subtype of classes 0 to 3 reaches some macro in one run
+     - Design specification (Test), run faults
+     - fixed in the list, run faults passes with every class in every
+       macro (faults-1)

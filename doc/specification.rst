@@ -481,6 +481,184 @@ the cycle after A_BIST_EN changes, as their datasheet requires. One arbiter
 in the core domain takes tile starts and BIST starts, and a tile start wins
 when both arrive in one cycle.
 
+Memory fault list
+~~~~~~~~~~~~~~~~~
+
+The controller runs March C- twice, first over the solid background and then
+over the checkerboard, and every read compares the whole word. Its elements
+are M0 up (w0), M1 up (r0, w1), M2 up (r1, w0), M3 down (r0, w1), M4 down
+(r1, w0) and M5 up (r0), where 0 stands for the background word and 1 for its
+complement. In the solid background every bit of the word is 0 for r0 and w0
+and 1 for r1 and w1. In the checkerboard, bit b of word A is that value XOR
+A[0] XOR b[0]. A 256-word macro sees the same sequence with the upper half of
+the addresses skipped.
+
+The BIST is meant to detect the faults below in each of the three macro types
+(512x64, 256x48 and 256x32). Cells of different words are any two cells
+whose word addresses differ, whatever their bit positions.
+
+=============================== ======================= =========================================
+Fault                           Cells                   Detected by
+=============================== ======================= =========================================
+Stuck-at 0 and 1                Any cell                The first read that expects the other
+                                                        value (M1 or M2), either background
+Transition up and down          Any cell                The read after the failed write (M2
+                                                        after M1, M3 after M2 in the solid
+                                                        background), either background
+Single-read faults (a read      Any cell                M1 or M2, either background
+that flips the cell or returns
+the wrong value)
+Address decoder faults: an      Any word                M1 and M2 (up) with M3 and M4 (down),
+address reaching another word                           either background
+instead of its own, or two
+words at once
+Address decoder faults: an      Any word                Checkerboard only, where consecutive
+address reaching no word, so                            words expect complementary data and the
+that its word is reached by                             output keeps the previous word
+none
+Inversion and idempotent        Two cells of different  M1 to M5 (M5 for a victim disturbed in
+coupling                        words                   M4 by an aggressor at a lower address),
+                                                        either background
+State coupling                  Two cells of different  M1 to M4, either background
+                                words
+Bridging (AND, OR) between      Neighbouring cells of   M1 to M4, either background
+neighbouring cells              different words
+Bridging, and state coupling    Bits b and b+1 of one   Checkerboard, which gives the two bits
+that needs opposite states      word                    opposite values in every word
+State coupling that needs       Any two bits of one     Solid background, which writes every
+equal states                    word                    bit of a word equal
+Inversion and idempotent        Bits b and b+1 of one   Both backgrounds, each idempotent
+coupling                        word                    subtype in one of them
+=============================== ======================= =========================================
+
+Bits b and b+1 of one word have neighbouring column circuits (write drivers,
+sense amplifiers and data lines). In the array they are four bit lines apart,
+and the pairs on either side of the row decoder (bits 31 and 32 of the
+512x64 macro, for example) are not neighbours at all.
+
+The BIST is not meant to detect:
+
+* faults between two bits of one word whose indices have the same parity,
+  when the fault needs the two bits in opposite states, because both
+  backgrounds write such bits equal,
+* neighbourhood pattern-sensitive faults, since March C- is not a pattern
+  test and the checkerboard is not a physical one (see below),
+* data retention faults, since no element pauses,
+* read disturb faults that need two reads of one cell in a row, since each
+  element reads a word once,
+* write disturb faults, since March C- writes a cell only to change it. The
+  first checkerboard element writes over the solid background's zeros, so a
+  cell that a write of 0 over 0 disturbs is detected where A[0] XOR b[0] is
+  0, and a write of 1 over 1 is never tried,
+* linked faults in general,
+* faults of the functional port's own path (A_CLK, A_ADDR, A_DIN, A_BM and
+  the functional enables), since the BIST drives the BIST port and clock
+  only. A_BM and A_BIST_BM are tied high, so a mask fault that loses a bit's
+  write shows as a stuck cell.
+
+Array arrangement
+~~~~~~~~~~~~~~~~~
+
+The macros' datasheets name them as column mux 2, but their address sections
+give two column address bits (A[1:0]) and the row address in the bits above,
+with every row bit inverted. The datasheets print the row field one bit too
+high (ADDR[9:2] for 512x64, ADDR[8:2] for the 256-word macros), so the ranges
+below come from the pins and the kit's netlists. Their array widths (2 x 128,
+2 x 96 and 2 x 64 columns) fit four columns a data bit, but their heights
+give the word count instead of the row count, and their bit-to-column formula
+(32 columns a data bit, split at bit 12) fits none of these macros.
+
+The kit's netlists give the rest. The column decoder takes A[1:0] and the
+row register A[8:2] (A[7:2] for the 256-word macros). Each data bit's column
+circuit serves four bit-line pairs, and its mux input j, selected when
+A[1:0] is j, sits on the group's bit line j. Every word line runs out from
+the central row decoder through the bit cells in bit-line order. So a row
+holds four words, word 4r + c in column c of every data bit's group, the
+columns of a group run 0 to 3 outward from the decoder, and groups are not
+mirrored. The left half holds the lower half of the data bits. This is read
+from the schematic netlists and not from the layout.
+
+With this arrangement the collar's checkerboard does not put opposite values
+in every pair of neighbouring cells:
+
+============================== ================================================
+Neighbours                     Values under the checkerboard
+============================== ================================================
+Same group, adjacent columns   Opposite, because the two words differ in A[0]
+Adjacent groups (bits b, b+1)  Equal, because column 3 of one group meets
+                               column 0 of the next
+Same column, adjacent rows     Equal, because the two words differ only in the
+                               row address
+============================== ================================================
+
+The pattern is therefore a set of column pairs rather than a physical
+checkerboard. The list above still holds, because every pair of neighbouring
+cells belongs to two different words, which March C- covers on either
+background. A physical checkerboard (the value XOR A[0] XOR A[2], with no
+bit term) would write every bit of a word equal, so it would have to be a
+third background next to the present two. That is a change to the
+controller and collar after RTL freeze, left for a later release.
+
+Fault cases
+~~~~~~~~~~~
+
+The bench injects the list's faults through the project's own models of the
+three macros (``tb/macros``), which behave as the kit's models until a
+plusarg selects a fault (``+sram_fault`` for one fault, ``+sram_fault_passes``
+for the rotation below). The faults are grouped in five classes:
+
+===== ==================================== ========================================
+Class Fault types                          Subtypes
+===== ==================================== ========================================
+0     Cell                                 Stuck-at 0 and 1, transition up and
+                                           down, read flipping the cell, read
+                                           returning the complement
+1     Address decoder                      An address reaching no word, reaching
+                                           another word, writing two words (read as
+                                           AND)
+2     Transition coupling between words    Inversion up and down, idempotent up or
+                                           down to 0 or 1
+3     State coupling and bridging between  State coupling for each aggressor and
+      words                                victim value, AND and OR bridges between
+                                           neighbouring cells (adjacent columns of
+                                           a group, adjacent groups, adjacent rows)
+4     Bits b and b+1 of one word           AND and OR bridges, state coupling for
+                                           each aggressor and victim value,
+                                           inversion and idempotent coupling
+===== ==================================== ========================================
+
+Run ``faults`` makes five BIST passes through the TAP with every macro
+selected. In pass p macro i holds one fault of class (p + i) mod 5, so each
+macro holds each class once and every pass must end with every fail bit set.
+The subtype is (i + seed) mod the class's number of subtypes, and the cells
+come from a hash of the bench seed, the macro and the pass. A fault-free pass
+of every macro, which must set no fail bit, is the first pass of run
+``bist``.
+
+A pass takes about 10,450 cycles, or about 1.5 s of simulation, and the
+other eleven runs take about 32 s of the bench's 40 s. Five passes fit, but
+not one for each of the list's eleven rows. So the rows are grouped into the
+five classes, every class goes into every macro, and within a class one run
+injects the subtypes that the macro index and seed pick. With ten macros
+every subtype of classes 0 to 3 is injected in some macro, and 10 of the 12
+subtypes of class 4. Faults between bits of one word further apart than b
+and b+1 are not injected.
+
+Each patch in ``tb/fault_patches`` removes a detecting element or background
+from the controller or the collars, and sign-off's faults check applies it
+to a copy of the project and requires run ``faults`` to fail:
+
+=========================== ============================= ====================
+Patch                       Removed                       Classes that escape
+=========================== ============================= ====================
+``no_checkerboard``         The checkerboard background   1 (an address
+                                                          reaching no word), 4
+``no_complement_compare``   The compares of M2 and M4     0, 2, 3, 4
+``final_read_only``         The compares of M1 to M4      0 to 4
+``down_elements_upward``    The down order of M3 and M4   2
+``no_m3_compare``           The compare of M3             2, 3
+=========================== ============================= ====================
+
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and changes
 TDO on the falling edge of ``tck``. Its instructions and data registers are
 given in the interface specification (JTAG).
