@@ -5,12 +5,11 @@ cd "$(dirname "$0")/.."
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 out=${BENCH_OUT:-build/bench}
-models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-  $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+models="tb/macros/rect_sram_model.sv tb/macros/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/macros/RM_IHPSG13_1P_256x48_c2_bm_bist.sv
+  tb/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.sv $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 units=$(ls rtl/*.sv | grep -v -e rect_pkg.sv -e ellesmere_rect.sv)
 flags="--binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL"
-runs="workload resident steep edges backpressure shadow rerr resets jtag bist newframe"
+runs="workload resident steep edges backpressure shadow rerr resets jtag bist newframe faults"
 status=0
 
 # Check one log for a passing last line
@@ -43,7 +42,9 @@ case "${1:-}" in
       rtl/rect_pkg.sv $units rtl/ellesmere_rect.sv model/rect_model_pkg.sv tb/rect_bench_pkg.sv \
       tb/rect_axi_memory.sv tb/rect_stream_sink.sv tb/ellesmere_rect_tb.sv $models > $out/lanes3.build.log 2>&1
     for run in $runs; do
-      $out/lanes3/sim +test=$run +period_ns=8.333 > $out/lanes3.$run.log 2>&1 || true
+      arguments="+test=$run"
+      [ $run = faults ] && arguments="$arguments +sram_fault_passes"
+      $out/lanes3/sim $arguments +period_ns=8.333 > $out/lanes3.$run.log 2>&1 || true
       grep FIGURE $out/lanes3.$run.log || true
       check "LANES=3 $run" $out/lanes3.$run.log
     done
