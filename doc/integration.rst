@@ -12,7 +12,10 @@ the interface specification, and the design, floorplan and budgets in the
 design specification.
 
 Figures below name the run that made them, as recorded in the run records.
-route-10 is the latest complete build and signoff-10 its whole sign-off run.
+route-12 (release 1.1) is the latest complete build and signoff-11 its
+recorded sign-off run. Its layout is route-10's byte for byte and its
+sign-off figures equal signoff-10's, so the figures below that name route-10
+and signoff-10 hold for release 1.1 as well.
 
 Pins
 ----
@@ -120,7 +123,8 @@ only the port arcs. ``make clock-skew`` (``scripts/clock_skew.sh``) reruns
 each of sign-off's timing sessions with reports of the paths between the two
 clocks in place of its own, checks that each session still gives sign-off's
 worst slacks, and prints the table. The figures above come from it on
-route-11's sign-off results (commit c72f294).
+route-11's sign-off results (commit c72f294), and ``make signoff`` of
+route-12 gave the same table.
 
 The clock arrives at the registers inside the block after the following
 mean delays from its pin, taken over the registers on port paths (route-10,
@@ -380,7 +384,15 @@ The core starts a run only on a request that it has seen low since its own
 reset, so neither reset alone starts one. A tile start waits while a run is
 busy, and software can see the run in STATUS.BIST_BUSY. With inject error
 set, every selected macro must report a fail, which shows that each
-collar's compare and fail path works. The length of a run in ``clk`` cycles is not yet measured, so poll done.
+collar's compare and fail path works. A run takes about 10,450 ``clk``
+cycles from the Update-DR that raises the request to done (run faults-1), so
+poll done from then on.
+
+A run applies March C- over a solid and a checkerboard background. The
+memory faults that it detects, and those that it does not, are listed in
+the design specification (Test), and the bench injects them through models
+of the macros (run faults-1). It does not test the macros' functional port
+path or their data retention.
 
 AXI defaults
 ------------
@@ -477,7 +489,8 @@ Netlists     Equal to the netlists that sign-off read, whose items equiv,
 ============ ==============================================================
 
 The LEF, GDS and netlist checks and the Liberty check at all three corners
-pass on route-7 (signoff-7), route-8 (signoff-8) and route-10 (signoff-10). The netlists instantiate the kit's
+pass on route-7 (signoff-7), route-8 (signoff-8), route-10 (signoff-10)
+and route-12 (signoff-11). The netlists instantiate the kit's
 RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist and
 RM_IHPSG13_1P_256x32_c2_bm_bist, whose views you take from the PDK. The
 block's LVS and DRC treat the macros as black boxes (signoff-10). Use the
@@ -500,10 +513,17 @@ The first is the one pending row of the sign-off configuration.
      - Run
    * - Mutants caught
      - 24 of 30 against 26; the row's reason starts with 'tool:'
-     - signoff-10, mutants-2
+     - signoff-11, mutants-3
    * - Extra DRC decks and density
-     - Not run. The kit's extra decks (latch-up among them) and its density
-       rules have not read the block, and it has no metal fill.
+     - The extra decks read the block once, outside sign-off (extra rules
+       on). All but the latch-up deck finished with no marker, and the
+       latch-up deck had not finished after 3 hours 21 minutes. The density
+       rules were not run, and the block has no metal fill.
+     - decks-1
+   * - Memory BIST background
+     - The checkerboard gives equal values to cells in adjacent rows and
+       where two column groups meet, so it is not a physical checkerboard
+       (design specification, Test)
      - None
 
 Setup passes at +0.194 ns at slow and hold at +0.048 ns at fast in every

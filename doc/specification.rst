@@ -635,8 +635,11 @@ come from a hash of the bench seed, the macro and the pass. A fault-free pass
 of every macro, which must set no fail bit, is the first pass of run
 ``bist``.
 
-A pass takes about 10,450 cycles, or about 1.5 s of simulation, and the
-other eleven runs take about 32 s of the bench's 40 s. Five passes fit, but
+A pass takes about 10,450 cycles, or about 1.3 s of simulation, and run
+``faults`` takes 6 to 8 s. With it the twelve runs take about 36 s one after
+another on an idle machine, against the bench's 40 s, and sign-off's RTL
+simulation time ranged from 32.5 to 40.7 s on a loaded one (runs faults-1,
+mutants-3, route-12 and release-1.1). Five passes are all that fit, which is
 not one for each of the list's eleven rows. So the rows are grouped into the
 five classes, every class goes into every macro, and within a class one run
 injects the subtypes that the macro index and seed pick. With ten macros
