@@ -514,11 +514,10 @@ The first is the one pending row of the sign-off configuration.
    * - Mutants caught
      - 24 of 30 against 26; the row's reason starts with 'tool:'
      - signoff-11, mutants-3
-   * - Extra DRC decks and density
-     - The extra decks read the block once, outside sign-off (extra rules
-       on). All but the latch-up deck finished with no marker, and the
-       latch-up deck had not finished after 3 hours 21 minutes. The density
-       rules were not run, and the block has no metal fill.
+   * - Density and fill
+     - The kit's density rules were not run, and the block has no metal
+       fill. The extra decks, latch-up among them, read the block once
+       outside sign-off with no marker.
      - decks-1
    * - Memory BIST background
      - The checkerboard gives equal values to cells in adjacent rows and

@@ -24,7 +24,7 @@ extra0       179      0         17:12             2 h 26 min
 extra1       1        0         15:02             16 min
 extra2       1        0         15:03             17 min
 extra3       1        0         15:19             33 min
-extra4       2        unknown   not at 18:08      over 3 h 21 min
+extra4       2        0         19:09             4 h 23 min
 extra5       88       0         15:19             33 min
 ============ ======== ========= ================= =========================
 
@@ -33,7 +33,14 @@ the decks group also runs, passed 12 of 12 items (the macros as black
 boxes). The kit's density rules were not run, and the block has no metal
 fill.
 
-The latch-up deck extra4 (LU.c and LU.c1) was still running, single-threaded,
-when this record was written, 3 hours 21 minutes after it started. On
-route-4 (runs signoff-3 and signoff-4) this deck and extra0 had run for over
-two hours without a result, and extra0 has now finished.
+The drc check passed 3 of 3 items in 16,368 s, and the run ended at
+19:09 with exit status 0::
+
+    PASS  drc          3 of 3 items passed, 16368 s
+    SIGNOFF PARTIAL extra_decks (not signed off): 2 passed; not run: ...
+
+On route-4 (runs signoff-3 and signoff-4) extra0 and the latch-up deck
+extra4 had been stopped after two hours and more without a result. Here
+extra0 took 2 hours 26 minutes and extra4 (LU.c and LU.c1) 4 hours 23
+minutes, single-threaded. Sign-off's release rule for the extra decks is
+unchanged, so they stay out of the sign-off runs.
