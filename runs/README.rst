@@ -299,13 +299,70 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - 0, then 0 router violations
      - 4.25 die
      - 70,949 placed
+   * - faults-1
+     - c1f2b21 and ea6be3a
+     - memory models in lockstep with the kit's, run faults, planted BIST
+       defects, gatesim on route-11's netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - mutants-3
+     - 9fbc22a RTL, 93a285b bench
+     - mutants with the memory models and run faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - decks-1
+     - c72f294 (route-11's GDS)
+     - the kit's extra DRC decks, outside sign-off
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers
+     - 4.25 die
+     - n/a
+   * - route-12
+     - 47a0553 to GDS, c215bd6 for make signoff
+     - GDS and make signoff, clean clone (same layout as route-11)
+     - +0.194 (sign-off)
+     - 0
+     - +0.048 (sign-off, fast)
+     - 0, then 0 router violations
+     - 4.25 die
+     - 70,949 placed
+   * - signoff-11
+     - c215bd6
+     - whole sign-off of route-12, recorded
+     - +0.194
+     - 0
+     - +0.048
+     - 0 router violations
+     - 4.25 die
+     - n/a
+   * - release-1.1
+     - c215bd6
+     - make signoff (route-12), --record (signoff-11) and --release runs
+     - +0.194
+     - 0
+     - +0.048
+     - 0 router violations
+     - 4.25 die
+     - 70,949 placed
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``model-1.rst``, ``route-1.rst``, ``bench-2.rst``, ``logic-1.rst``,
 ``route-2.rst``, ``signoff-1.rst``, ``route-3.rst``, ``signoff-2.rst``,
 ``route-4.rst``, ``signoff-3.rst``, ``route-5.rst``, ``signoff-4.rst`` (with signoff-5), ``route-6.rst`` (with signoff-6),
-``route-7.rst``, ``signoff-7.rst``, ``trunks-1.rst``, ``mutants-1.rst``, ``route-8.rst``, ``signoff-8.rst``, ``route-9.rst``, ``mutants-2.rst``, ``route-10.rst``, ``signoff-10.rst``, ``release-1.0.rst``.
+``route-7.rst``, ``signoff-7.rst``, ``trunks-1.rst``, ``mutants-1.rst``, ``route-8.rst``, ``signoff-8.rst``, ``route-9.rst``, ``mutants-2.rst``, ``route-10.rst``, ``signoff-10.rst``, ``release-1.0.rst``, ``faults-1.rst``, ``mutants-3.rst``, ``decks-1.rst``,
+``release-1.1.rst`` (with route-12 and signoff-11).
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is
 written by ``signoff run signoff/ellesmere_rect.toml --record`` (run
-signoff-10, on route-10) and is not edited by hand.
+signoff-10, on route-10, and again with the same values by signoff-11, on
+route-12) and is not edited by hand.
