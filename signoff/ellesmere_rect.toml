@@ -60,8 +60,8 @@ sources.VSS = [["TopMetal1", 210.08, 896.049], ["TopMetal1", 660.08, 896.049], [
                ["TopMetal1", 1560.08, 896.049], ["TopMetal1", 1920.08, 896.049], ["TopMetal1", 2370.08, 896.049]]
 
 # Main rule decks only
-# The extra decks (latch-up among them) are left out as at a release above 10,000 cells, because two of them ran
-# for over two hours without a result on this die.
+# The extra decks (latch-up among them) are left out as at a release above 10,000 cells. On this die the latch-up
+# deck alone runs over four hours, and all of them found no marker when run once on their own (run decks-1).
 [decks]
 extra_rules = false
 

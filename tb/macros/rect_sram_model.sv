@@ -260,60 +260,70 @@ module rect_sram_model #(
     return state;
   endfunction
 
+  // Give the two-word form of a coupling between bits of one word
+  function automatic int two_word_kind(input int kind);
+    case (kind)
+      WBRIDGEAND: return BRIDGEAND;
+      WBRIDGEOR: return BRIDGEOR;
+      WCFST00: return CFST00;
+      WCFST01: return CFST01;
+      WCFST10: return CFST10;
+      WCFST11: return CFST11;
+      WCFINUP: return CFINUP;
+      WCFINDOWN: return CFINDOWN;
+      WCFIDUP0: return CFIDUP0;
+      WCFIDUP1: return CFIDUP1;
+      WCFIDDOWN0: return CFIDDOWN0;
+      WCFIDDOWN1: return CFIDDOWN1;
+      default: return kind;
+    endcase
+  endfunction
+
   // Apply the cell faults to the aggressor and victim words
-  // Passing the same word as previous and aggressor_word shows no transition, so only the static faults act.
+  // Passing the same word as previous and aggressor_word shows no transition, so only the static faults act. A
+  // coupling between bits of one word acts on a copy of the aggressor word, whose victim bit is then taken back.
   function automatic logic [2*WIDTH-1:0] settle(input logic [WIDTH-1:0] previous, input logic [WIDTH-1:0] aggressor_word,
                                                 input logic [WIDTH-1:0] victim_word);
     logic rose;
     logic fell;
     logic joined;
+    bit one_word;
+    logic [WIDTH-1:0] other_word;
     rose = previous[fault_bit] == 1'b0 && aggressor_word[fault_bit] == 1'b1;
     fell = previous[fault_bit] == 1'b1 && aggressor_word[fault_bit] == 1'b0;
-    case (fault_kind)
+    one_word = fault_kind >= WBRIDGEAND;
+    other_word = one_word ? aggressor_word : victim_word;
+    case (two_word_kind(fault_kind))
       SAF0: aggressor_word[fault_bit] = 1'b0;
       SAF1: aggressor_word[fault_bit] = 1'b1;
       TFUP: if (rose) aggressor_word[fault_bit] = 1'b0;
       TFDOWN: if (fell) aggressor_word[fault_bit] = 1'b1;
-      CFINUP: if (rose) victim_word[fault_bit2] = ~victim_word[fault_bit2];
-      CFINDOWN: if (fell) victim_word[fault_bit2] = ~victim_word[fault_bit2];
-      CFIDUP0: if (rose) victim_word[fault_bit2] = 1'b0;
-      CFIDUP1: if (rose) victim_word[fault_bit2] = 1'b1;
-      CFIDDOWN0: if (fell) victim_word[fault_bit2] = 1'b0;
-      CFIDDOWN1: if (fell) victim_word[fault_bit2] = 1'b1;
-      CFST00: if (aggressor_word[fault_bit] == 1'b0) victim_word[fault_bit2] = 1'b0;
-      CFST01: if (aggressor_word[fault_bit] == 1'b0) victim_word[fault_bit2] = 1'b1;
-      CFST10: if (aggressor_word[fault_bit] == 1'b1) victim_word[fault_bit2] = 1'b0;
-      CFST11: if (aggressor_word[fault_bit] == 1'b1) victim_word[fault_bit2] = 1'b1;
+      CFINUP: if (rose) other_word[fault_bit2] = ~other_word[fault_bit2];
+      CFINDOWN: if (fell) other_word[fault_bit2] = ~other_word[fault_bit2];
+      CFIDUP0: if (rose) other_word[fault_bit2] = 1'b0;
+      CFIDUP1: if (rose) other_word[fault_bit2] = 1'b1;
+      CFIDDOWN0: if (fell) other_word[fault_bit2] = 1'b0;
+      CFIDDOWN1: if (fell) other_word[fault_bit2] = 1'b1;
+      CFST00: if (aggressor_word[fault_bit] == 1'b0) other_word[fault_bit2] = 1'b0;
+      CFST01: if (aggressor_word[fault_bit] == 1'b0) other_word[fault_bit2] = 1'b1;
+      CFST10: if (aggressor_word[fault_bit] == 1'b1) other_word[fault_bit2] = 1'b0;
+      CFST11: if (aggressor_word[fault_bit] == 1'b1) other_word[fault_bit2] = 1'b1;
       BRIDGEAND, BRIDGEOR: begin
-        if (fault_kind == BRIDGEAND) begin
-          joined = aggressor_word[fault_bit] & victim_word[fault_bit2];
+        if (two_word_kind(fault_kind) == BRIDGEAND) begin
+          joined = aggressor_word[fault_bit] & other_word[fault_bit2];
         end else begin
-          joined = aggressor_word[fault_bit] | victim_word[fault_bit2];
+          joined = aggressor_word[fault_bit] | other_word[fault_bit2];
         end
         aggressor_word[fault_bit] = joined;
-        victim_word[fault_bit2] = joined;
+        other_word[fault_bit2] = joined;
       end
-      WBRIDGEAND, WBRIDGEOR: begin
-        if (fault_kind == WBRIDGEAND) begin
-          joined = aggressor_word[fault_bit] & aggressor_word[fault_bit2];
-        end else begin
-          joined = aggressor_word[fault_bit] | aggressor_word[fault_bit2];
-        end
-        aggressor_word[fault_bit] = joined;
-        aggressor_word[fault_bit2] = joined;
-      end
-      WCFST00: if (aggressor_word[fault_bit] == 1'b0) aggressor_word[fault_bit2] = 1'b0;
-      WCFST01: if (aggressor_word[fault_bit] == 1'b0) aggressor_word[fault_bit2] = 1'b1;
-      WCFST10: if (aggressor_word[fault_bit] == 1'b1) aggressor_word[fault_bit2] = 1'b0;
-      WCFST11: if (aggressor_word[fault_bit] == 1'b1) aggressor_word[fault_bit2] = 1'b1;
-      WCFINUP: if (rose) aggressor_word[fault_bit2] = ~aggressor_word[fault_bit2];
-      WCFINDOWN: if (fell) aggressor_word[fault_bit2] = ~aggressor_word[fault_bit2];
-      WCFIDUP0: if (rose) aggressor_word[fault_bit2] = 1'b0;
-      WCFIDUP1: if (rose) aggressor_word[fault_bit2] = 1'b1;
-      WCFIDDOWN0: if (fell) aggressor_word[fault_bit2] = 1'b0;
-      WCFIDDOWN1: if (fell) aggressor_word[fault_bit2] = 1'b1;
       default: ;
     endcase
+    if (one_word) begin
+      aggressor_word[fault_bit2] = other_word[fault_bit2];
+    end else begin
+      victim_word = other_word;
+    end
     return {victim_word, aggressor_word};
   endfunction
 
