@@ -637,10 +637,12 @@ of every macro, which must set no fail bit, is the first pass of run
 
 A pass takes about 10,450 cycles, or about 1.3 s of simulation, and run
 ``faults`` takes 6 to 8 s. With it the twelve runs take about 36 s one after
-another on an idle machine, against the bench's 40 s, and sign-off's RTL
-simulation time ranged from 32.5 to 40.7 s on a loaded one (runs faults-1,
-mutants-3, route-12 and release-1.1). Five passes are all that fit, which is
-not one for each of the list's eleven rows. So the rows are grouped into the
+another on an idle machine, against the bench's 40 s. Sign-off's RTL
+simulation time ranged from 32.5 to 40.7 s on a loaded machine (runs
+faults-1, mutants-3, route-12 and release-1.1), and in the record and
+release runs and in one CI run sign-off counted 41 to 43 s and noted that
+over 40 s slows gate simulation and mutants. Five passes are already at the
+bench's limit, which is not one for each of the list's eleven rows. So the rows are grouped into the
 five classes, every class goes into every macro, and within a class one run
 injects the subtypes that the macro index and seed pick. With ten macros
 every subtype of classes 0 to 3 is injected in some macro, and 10 of the 12
