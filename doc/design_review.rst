@@ -8,7 +8,8 @@ findings of the first review, and S1 to S5 those of the second review of the
 plan. M1 and M2 come from the memory fault list in the design specification
 (Test) and from its reading, by a reader who had no part in it, against the
 BIST controller and collar RTL, the macros' datasheets and the kit's
-netlists. Every fix is in the design specification. The Status column gives the
+netlists. M3 and M4 come from the mutants that survived the fault cases and
+from the BIST port monitor that answers them. Every fix is in the design specification. The Status column gives the
 result and the run record that holds it.
 
 .. list-table::
@@ -246,3 +247,32 @@ result and the run record that holds it.
      - Design specification (Test), run faults
      - fixed in the list, run faults passes with every class in every
        macro (faults-1)
+   * - M3
+     - The bench judged the memory BIST only through the fail bits, and only
+       where run faults put a fault. A collar that writes a wrong bit in one
+       background, visits an element's addresses in another order, drops an
+       element or sweeps the wrong address range still passes every run
+       while its compares agree with what it wrote
+     - serious
+     - A monitor of each macro's BIST port in the project's macro models
+       checks every access of every pass against the specification's
+       sequence (operation, address, element order, written word at every
+       bit, mask, unknowns, idle edges around A_BIST_EN, early ends,
+       selection). The testbench checks from the monitors' counts that
+       every selected macro's pass was seen complete
+     - Design specification (Test, BIST port monitor), the monitor's own
+       bench in make lockstep, four stimulus patches that make run bist
+       fail, runs bist and faults on the RTL and in gate simulation
+     - fixed (monitor-1)
+   * - M4
+     - A core reset during a BIST run drops A_BIST_EN at the next edge,
+       possibly right after an access, against the datasheet's idle cycle
+       before a change of A_BIST_EN
+     - minor
+     - None in the design. The specification states it, the testbench
+       declares the reset to the monitors, and run bist now resets in mid-pass
+       and requires every macro's window to end early
+     - run bist (rst_n in mid-pass, ten windows ended early on the RTL and
+       both netlists)
+     - accepted: a BIST run overwrites the words anyway, so nothing can
+       rely on a macro's contents after a run, whole or ended

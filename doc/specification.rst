@@ -664,6 +664,98 @@ Patch                       Removed                       Classes that escape
 ``no_m3_compare``           The compare of M3             2, 3
 =========================== ============================= ====================
 
+BIST port monitor
+~~~~~~~~~~~~~~~~~
+
+The project's model of each macro also holds a monitor of the macro's BIST
+port. It checks the stimulus that the collar gives the macro against the
+sequence of the memory fault list, at every bit of every macro in every
+pass. It does not judge the read data or the collar's compare and fail flag.
+Those are judged by run ``faults`` and the patches above, because a wrong
+compare only shows when a fault sits where the compare looks.
+
+The monitor samples the pins at the rising edge of A_BIST_CLK. A window
+begins at an edge where A_BIST_EN is 1 after an edge where it was 0, and ends
+at the first edge where it is 0 again. An access is an edge of the window
+with A_BIST_MEN at 1. Within a window the monitor expects the solid
+background's elements M0 to M5 and then the checkerboard's, each element
+over the macro's W words (upward 0 to W-1, downward W-1 to 0) with the
+element's operations at each address in order. So a pass is 20 W accesses,
+10,240 for a 512-word macro and 5,120 for a 256-word one. A read has
+A_BIST_REN at 1 and A_BIST_WEN at 0, and a write the reverse. A write's
+A_BIST_BM is all ones and its A_BIST_DIN is the word given above for its
+address, element and background. Edges without an access may fall anywhere
+in a window.
+
+These are deviations:
+
+* an access whose operation, address, mask or written word differs from the
+  next one expected, and any access after the checkerboard's M5,
+* X or Z on A_BIST_EN at any edge, on A_BIST_MEN within a window, and on
+  A_BIST_WEN, A_BIST_REN and A_BIST_ADDR at an access (A_BIST_DIN and
+  A_BIST_BM at a write),
+* A_MEN or A_BIST_MEN at 1 (or unknown) at the edge before or the edge after
+  a change of A_BIST_EN, which the datasheet forbids,
+* a window that has accesses but ends before the last access of the
+  checkerboard's M5,
+* a window without an access in a macro that the run selected, and a window
+  with an access in one that it did not.
+
+A core reset ends a BIST run (interface specification, Resets). The
+controller then drops A_BIST_EN at the next edge, possibly right after an
+access, so the reset also breaks the datasheet's idle cycle. The testbench
+declares the reset to the monitors before it asserts ``rst_n``, and while it
+is declared a window may end early, and without the idle edge before its
+end. The words of such a macro are not defined afterwards, which costs
+nothing, because a BIST run overwrites every word of a selected macro
+anyway.
+
+The first deviation of a window is reported with $error, naming the macro
+instance, background, element, address and, for a written word, the bits
+that differ. The monitor then stops judging that window. Every window ends
+with one line that names the macro and says whether its sequence was seen
+complete (with the accesses counted), had no access, ended early under a
+declared reset, or began before the monitors were armed. The testbench arms
+the monitors once its resets are released, so that the random starts of
+gate simulation are not judged, and tells them the macros that each run
+selects. After each run it checks from the monitors' counts that every
+selected macro's window was seen complete and every other window had no
+access, so a monitor that did not run fails the run. Icarus goes on after
+$error, so the testbench also adds the monitors' deviations to its failures.
+
+Run ``bist`` resets the core 2,000 cycles into a pass, so every macro's
+window ends early there. Outside a window the monitor only looks for the
+start and for an unknown A_BIST_EN. In the lockstep benches, which do not
+arm it, it judges nothing, and it never drives the model. It cannot see what
+happens between edges, A_BIST_DIN and A_BIST_BM at reads, or unknown values
+under Verilator, which is two-state.
+
+Each kind of deviation is seen to fail in the monitor's own bench
+(``tests/sram_monitor_tb.sv``, 24 cases in ``make lockstep``, each bad case
+on the deviation that it must give, under Icarus and Verilator, or under
+Icarus alone for unknown values). Four more patches in ``tb/fault_patches``
+change the stimulus that the collars give, each written so that every
+compare still agrees with what was written and no fail bit is set.
+Sign-off's faults check requires run ``bist`` to fail on each. Before the
+monitor (commit bb15eb1, seed 1), three of them passed runs bist and faults:
+
+============================== ================================= ===============
+Patch                          Change                            Without the
+                                                                 monitor
+============================== ================================= ===============
+``checkerboard_bit_flipped``   Bit 5 of every word of the        bist and faults
+                               previous-row macro (256x48)       pass
+                               written and expected inverted in
+                               the checkerboard
+``m4_upward``                  M4 of both backgrounds runs       bist and faults
+                               upward                            pass
+``no_last_element``            The pass ends after the           bist and faults
+                               checkerboard's M4                 pass
+``shallow_short_range``        The 256-word macros take only     bist passes,
+                               addresses 0 to 127 of the sweep   faults misses
+                                                                 macros 0 and 1
+============================== ================================= ===============
+
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and changes
 TDO on the falling edge of ``tck``. Its instructions and data registers are
 given in the interface specification (JTAG).

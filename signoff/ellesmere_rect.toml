@@ -10,15 +10,18 @@ gds = "build/flow/results/6_final.gds"
 # Kit memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/macros/rect_sram_model.sv", "tb/macros/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+model = ["tb/macros/rect_sram_monitor_pkg.sv", "tb/macros/rect_sram_bist_monitor.sv", "tb/macros/rect_sram_model.sv",
+         "tb/macros/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/macros/rect_sram_model.sv", "tb/macros/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
+model = ["tb/macros/rect_sram_monitor_pkg.sv", "tb/macros/rect_sram_bist_monitor.sv", "tb/macros/rect_sram_model.sv",
+         "tb/macros/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/macros/rect_sram_model.sv", "tb/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
+model = ["tb/macros/rect_sram_monitor_pkg.sv", "tb/macros/rect_sram_bist_monitor.sv", "tb/macros/rect_sram_model.sv",
+         "tb/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 # Modes
 [[mode]]
@@ -86,3 +89,21 @@ fails = "bench:run/test=faults,sram_fault_passes"
 [[fault]]
 patch = "tb/fault_patches/no_m3_compare.patch"
 fails = "bench:run/test=faults,sram_fault_passes"
+
+# Stimulus cases: each patch changes the sequence that the collars give the macros while every compare
+# still agrees, and the port monitors in the macro models must then fail run bist
+[[fault]]
+patch = "tb/fault_patches/checkerboard_bit_flipped.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tb/fault_patches/m4_upward.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tb/fault_patches/no_last_element.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tb/fault_patches/shallow_short_range.patch"
+fails = "bench:run/test=bist"

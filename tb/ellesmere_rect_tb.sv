@@ -3,6 +3,7 @@
 module ellesmere_rect_tb;
   import rect_model_pkg::*;
   import rect_bench_pkg::*;
+  import rect_sram_monitor_pkg::*;
 
   // Lane count of this build, checked against the length of MBIST_STATUS
   parameter int LANES = 2;
@@ -485,9 +486,47 @@ module ellesmere_rect_tb;
   endtask
 
   // Memory BIST through the TAP
+  // Monitor counts at the last request, to compare with after the run
+  int monitor_complete_before;
+  int monitor_idle_before;
+  int monitor_early_before;
+  int monitor_unjudged_before;
+
+  // Tell the port monitors which macros the next run selects
+  task automatic monitor_select(input logic [13:0] select);
+    selected = 32'(select);
+    selection_known = 1'b1;
+    monitor_complete_before = passes_complete;
+    monitor_idle_before = windows_idle;
+    monitor_early_before = passes_ended_early;
+    monitor_unjudged_before = windows_not_judged;
+  endtask
+
+  // Every macro must have had the given number of windows since the request, each seen complete
+  // where selected and without an access elsewhere
+  task automatic monitor_runs(input int runs, input string name);
+    int macros;
+    int chosen;
+    int complete;
+    int idle;
+    int early;
+    int unjudged;
+    macros = status_length - 2;
+    chosen = $countones(selected[13:0] & 14'((1 << macros) - 1));
+    complete = passes_complete - monitor_complete_before;
+    idle = windows_idle - monitor_idle_before;
+    early = passes_ended_early - monitor_early_before;
+    unjudged = windows_not_judged - monitor_unjudged_before;
+    check(complete == runs * chosen && idle == runs * (macros - chosen) && early == 0 && unjudged == 0,
+          $sformatf("%s: port monitors saw %0d complete passes, %0d idle, %0d ended early, %0d not judged, expected %0d and %0d",
+                    name, complete, idle, early, unjudged, runs * chosen, runs * (macros - chosen)));
+  endtask
+
   task automatic bist_request(input logic [13:0] select, input bit inject, input bit start);
     logic [3:0] captured;
     logic [63:0] data_out;
+    if (start)
+      monitor_select(select);
     jtag_instruction(IR_MBIST_CTRL, captured);
     jtag_data(status_length, {select, inject, start}, data_out);
   endtask
@@ -534,6 +573,7 @@ module ellesmere_rect_tb;
   task automatic bist_run(input logic [13:0] select, input bit inject, input string name);
     bist_request(select, inject, 1'b1);
     bist_finish(inject ? select : 14'h0, 400000, name);
+    monitor_runs(1, name);
     bist_request(select, inject, 1'b0);
   endtask
 
@@ -1672,8 +1712,10 @@ module ellesmere_rect_tb;
         logic [15:0] status;
         bist_request(every, 1'b0, 1'b1);
         bist_finish(14'h0, 400000, "all macros");
+        monitor_runs(1, "all macros");
         bist_request(every, 1'b1, 1'b1);
         repeat (400) @(posedge clk);
+        monitor_runs(0, "repeated start");
         bist_status(status);
         check(status[1:0] == 2'b10 && (status[15:2] & every) == 14'h0,
               $sformatf("MBIST_STATUS 0x%04h after a repeated start", status));
@@ -1702,6 +1744,7 @@ module ellesmere_rect_tb;
     repeat (200) @(posedge clk);
     read_register(REG_STATUS, data);
     check(!data[STATUS_BIST_BUSY], "BIST restarted after trst_n");
+    monitor_runs(1, "run that outlived trst_n");
     begin
       logic [15:0] status;
       bit unused;
@@ -1717,8 +1760,17 @@ module ellesmere_rect_tb;
     do
       read_register(REG_STATUS, data);
     while (!data[STATUS_BIST_BUSY] && u_sink.cycle < 400000);
+
+    // Reset in mid-pass, declared to the port monitors
+    repeat (2000) @(posedge clk);
+    early_end_allowed = 1'b1;
     pulse_core_reset();
     repeat (64) @(posedge clk);
+    early_end_allowed = 1'b0;
+    check(passes_ended_early - monitor_early_before == status_length - 2
+          && passes_complete == monitor_complete_before && windows_idle == monitor_idle_before,
+          $sformatf("port monitors saw %0d windows end early in a run that rst_n ended, expected %0d",
+                    passes_ended_early - monitor_early_before, status_length - 2));
     read_register(REG_STATUS, data);
     check(!data[STATUS_BIST_BUSY], "BIST still busy or restarted after rst_n");
     repeat (400) @(posedge clk);
@@ -1738,6 +1790,7 @@ module ellesmere_rect_tb;
       logic [63:0] data_out;
       bit unused;
       jtag_instruction(IR_MBIST_CTRL, captured);
+      monitor_select(14'h1);
 
       // Shift the request up to Exit1-DR, then Update-DR lines up with START
       jtag_clock(1'b1, 1'b0, unused);
@@ -1756,6 +1809,7 @@ module ellesmere_rect_tb;
         end
       join
       bist_finish(14'h0, 100000, $sformatf("BIST beside a tile start at offset %0d", offset));
+      monitor_runs(1, $sformatf("BIST beside a tile start at offset %0d", offset));
       finish_tile(100000, 1'b0);
       bist_request(14'h1, 1'b0, 1'b0);
     end
@@ -1861,6 +1915,7 @@ module ellesmere_rect_tb;
         check(fail_bits == expected,
               $sformatf("faults pass %0d: fail bits 0x%04h, expected 0x%04h, missing 0x%04h, extra 0x%04h",
                         pass, fail_bits, expected, expected & ~fail_bits, fail_bits & ~expected));
+      monitor_runs(1, $sformatf("faults pass %0d", pass));
 
       bist_request(every, 1'b0, 1'b0);
     end
@@ -1895,6 +1950,9 @@ module ellesmere_rect_tb;
     rst_n = 1'b1;
     repeat (20) @(posedge clk);
 
+    // Arm the port monitors now that every reset has acted
+    armed = 1'b1;
+
     case (test_name)
       "workload": test_workload();
       "resident": test_resident();
@@ -1912,7 +1970,11 @@ module ellesmere_rect_tb;
     endcase
 
     repeat (50) @(posedge clk);
-    failures += u_memory.failures + u_sink.failures;
+    failures += u_memory.failures + u_sink.failures + deviations;
+    $display("[%0t] %s: port monitors saw %0d complete passes, %0d idle windows, %0d ended early, %0d not judged, %0d deviations",
+             $time, run_name, passes_complete, windows_idle,
+             passes_ended_early, windows_not_judged,
+             deviations);
     check(u_sink.expected.size() == 0, $sformatf("%0d beats still expected at the end", u_sink.expected.size()));
     $display("[%0t] %s: %0d beats checked, %0d tiles, %0d row bursts, %0d height bursts, at most %0d bursts outstanding",
              $time, run_name, u_sink.beats_seen, u_sink.tiles_seen, u_memory.fill_bursts,

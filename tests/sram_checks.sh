@@ -9,7 +9,8 @@ cycles=${LOCKSTEP_CYCLES:-1000}
 sizes="512x64 256x48 256x32"
 kit_models="$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v $kit/RM_IHPSG13_1P_256x48_c2_bm_bist.v
   $kit/RM_IHPSG13_1P_256x32_c2_bm_bist.v $kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-models="tb/macros/rect_sram_model.sv tb/macros/RM_IHPSG13_1P_512x64_c2_bm_bist.sv
+monitor="tb/macros/rect_sram_monitor_pkg.sv tb/macros/rect_sram_bist_monitor.sv"
+models="$monitor tb/macros/rect_sram_model.sv tb/macros/RM_IHPSG13_1P_512x64_c2_bm_bist.sv
   tb/macros/RM_IHPSG13_1P_256x48_c2_bm_bist.sv tb/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"
 verilator_flags="--binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
   --x-initial unique --x-assign unique"
@@ -29,12 +30,12 @@ require() {
   for tool in iverilog vvp verilator sed cmp; do
     command -v $tool > /dev/null || { echo "sram checks: FAIL, $tool not found"; exit 1; }
   done
-  for file in $kit_models $models tests/sram_lockstep_tb.sv tests/sram_fault_tb.sv; do
+  for file in $kit_models $models tests/sram_lockstep_tb.sv tests/sram_fault_tb.sv tests/sram_monitor_tb.sv; do
     [ -f $file ] || { echo "sram checks: FAIL, $file missing"; exit 1; }
   done
 }
 
-# Copy the wrappers with new module names, beside the given core
+# Copy the wrappers with new module names, beside the given core and the monitor
 rename_models() {
   mkdir -p $1
   for size in $sizes; do
@@ -42,12 +43,14 @@ rename_models() {
       > $1/rect_model_$size.sv
   done
   cp $2 $1/rect_sram_model.sv
+  cp $monitor $1
 }
 
 # Build a lockstep bench under Icarus
 build_icarus_lockstep() {
-  iverilog -g2012 -DFUNCTIONAL -s sram_lockstep_tb -o $1/lockstep.vvp tests/sram_lockstep_tb.sv \
-    $1/rect_model_*.sv $1/rect_sram_model.sv $kit_models > $1/lockstep_icarus.build.log 2>&1 \
+  iverilog -g2012 -DFUNCTIONAL -s sram_lockstep_tb -o $1/lockstep.vvp $1/rect_sram_monitor_pkg.sv \
+    tests/sram_lockstep_tb.sv $1/rect_model_*.sv $1/rect_sram_bist_monitor.sv $1/rect_sram_model.sv $kit_models \
+    > $1/lockstep_icarus.build.log 2>&1 \
     || { cat $1/lockstep_icarus.build.log; echo "sram checks: FAIL, Icarus lockstep build"; exit 1; }
 }
 
@@ -55,11 +58,11 @@ build_icarus_lockstep() {
 build_fault_bench() {
   local dir=$1 core=$2
   mkdir -p $dir
-  iverilog -g2012 -s sram_fault_tb -o $dir/fault.vvp tests/sram_fault_tb.sv $core tb/macros/RM_IHPSG13_1P_*.sv \
-    > $dir/fault_icarus.build.log 2>&1 \
+  iverilog -g2012 -s sram_fault_tb -o $dir/fault.vvp $monitor tests/sram_fault_tb.sv $core \
+    tb/macros/RM_IHPSG13_1P_*.sv > $dir/fault_icarus.build.log 2>&1 \
     || { cat $dir/fault_icarus.build.log; echo "sram checks: FAIL, Icarus fault bench build"; exit 1; }
   verilator $verilator_flags --top-module sram_fault_tb -Mdir $dir/fault_verilator -o fault \
-    tests/sram_fault_tb.sv $core tb/macros/RM_IHPSG13_1P_*.sv > $dir/fault_verilator.build.log 2>&1 \
+    $monitor tests/sram_fault_tb.sv $core tb/macros/RM_IHPSG13_1P_*.sv > $dir/fault_verilator.build.log 2>&1 \
     || { tail -30 $dir/fault_verilator.build.log; echo "sram checks: FAIL, Verilator fault bench build"; exit 1; }
 }
 
@@ -84,6 +87,102 @@ run_fault() {
   grep -qx "FAULT BENCH PASS" $log
 }
 
+# Give each case of the monitor bench: its simulators, and the first deviation a bad case must report
+monitor_cases() {
+  cat << 'EOF'
+plain both -
+idle_unselected both -
+reset_early both -
+unarmed both -
+bit_flip both u_256x48\..* checkerboard M0 write at address 0, written word differs in bits 0x000000000020
+order both u_512x64\..* solid M4 expected read at address 511, seen read at address 0$
+dropped both u_512x64\..* solid M2 expected read at address 0, seen read at address 511$
+short_range both u_256x32\..* solid M0 expected write at address 128, seen read at address 0$
+early_end both u_256x32\..* window ended with no core reset declared, solid M2 expected
+read_for_write both u_512x64\..* solid M1 expected write at address 3, seen read at address 3$
+write_through both u_256x48\..* checkerboard M2 expected write at address 7, seen write-through at address 7$
+mask both u_256x32\..* solid M3 write at address 100, mask bits 0x00000200 not at 1
+guard_rise both u_512x64\..* A_BIST_MEN at 1 at the edge after the rise of A_BIST_EN
+guard_fall both u_256x48\..* A_BIST_MEN at 1 at the edge before the fall of A_BIST_EN
+men_before both u_256x48\..* A_MEN at 1 at the edge before the rise of A_BIST_EN
+men_after both u_256x32\..* A_MEN at 1 at the edge after the fall of A_BIST_EN
+extra both u_512x64\..* access after checkerboard M5, seen read at address 0$
+idle_selected both u_256x48\..* no access in a macro that the run selected$
+busy_unselected both u_256x32\..* access in a macro that the run did not select, seen write at address 0$
+x_address icarus u_512x64\..* checkerboard M3 expected read at address 200, seen read at address [xX]$
+x_data icarus u_256x48\..* solid M0 write at address 9, written word differs in bits 0x010000000000
+x_men icarus u_256x32\..* A_BIST_MEN at x, checkerboard M0 expected write at address 0$
+x_enable icarus u_256x48\..* A_BIST_EN at x, checkerboard M0 expected write at address 0$
+x_enable_idle icarus u_512x64\..*: A_BIST_EN at x outside a window$
+EOF
+}
+
+# Run one monitor bench case and keep its first deviation
+run_monitor_case() {
+  local simulator=$1 name=$2 log=$out/monitor/$2_$1.log code
+  if [ $simulator = icarus ]; then
+    vvp -n $out/monitor/monitor.vvp $indices +case=$name < /dev/null > $log 2>&1
+  else
+    $out/monitor/verilator/monitor $indices +case=$name < /dev/null > $log 2>&1
+  fi
+  code=$?
+  grep -m 1 "ERROR.*sram monitor: \|%Error.*sram monitor: " $log | sed 's/.*\(sram monitor: \)/\1/' > $log.first
+  [ $code -eq 0 ] && grep -qx "MONITOR BENCH PASS" $log && [ ! -s $log.first ]
+}
+
+# Run every monitor bench case, the good ones to pass and the bad ones to fail on the expected deviation
+monitor_checks() {
+  local dir=$out/monitor simulators verdict first message
+  mkdir -p $dir
+  echo "sram checks: building the monitor bench"
+  if ! iverilog -g2012 -s sram_monitor_tb -o $dir/monitor.vvp $models tests/sram_monitor_tb.sv \
+    > $dir/icarus.build.log 2>&1; then
+    cat $dir/icarus.build.log
+    fail "FAIL, Icarus monitor bench build"
+    return
+  fi
+  if ! verilator $verilator_flags --top-module sram_monitor_tb -Mdir $dir/verilator -o monitor $models \
+    tests/sram_monitor_tb.sv > $dir/verilator.build.log 2>&1; then
+    tail -30 $dir/verilator.build.log
+    fail "FAIL, Verilator monitor bench build"
+    return
+  fi
+
+  while read -r name simulators pattern; do
+    [ $simulators = both ] && simulators="verilator icarus"
+    verdict=""
+    first=""
+    for simulator in $simulators; do
+      log=$dir/${name}_$simulator.log
+      if [ "$pattern" = - ]; then
+        if ! run_monitor_case $simulator $name; then
+          verdict="$verdict $simulator fails a good case ($log)"
+        fi
+        continue
+      fi
+      if run_monitor_case $simulator $name; then
+        verdict="$verdict $simulator passes a bad case ($log)"
+      elif ! grep -q "$pattern" $log.first; then
+        verdict="$verdict $simulator misses the deviation ($log)"
+      fi
+      message=$(cat $log.first)
+      if [ -n "$first" ] && [ "$message" != "$first" ]; then
+        verdict="$verdict $simulator reports it differently ($log)"
+      fi
+      first=$message
+    done
+    simulators=$(echo $simulators | sed 's/ / and /')
+    if [ -n "$verdict" ]; then
+      fail "FAIL, monitor case $name:$verdict"
+    elif [ "$pattern" = - ]; then
+      echo "sram checks: monitor $name passes under $simulators," \
+        "$(grep "^monitor bench: [0-9]" $log | sed 's/^monitor bench: //')"
+    else
+      echo "sram checks: monitor $name fails under $simulators, $first"
+    fi
+  done < <(monitor_cases)
+}
+
 lockstep() {
   require
   mkdir -p $out
@@ -92,17 +191,18 @@ lockstep() {
   # Compare under Icarus, with X on the inputs
   echo "sram checks: Icarus lockstep, $cycles cycles per segment"
   build_icarus_lockstep $out/models
-  vvp -n $out/models/lockstep.vvp +cycles=$cycles 2>&1 | tee $out/lockstep_icarus.log | grep -v "^sram model"
+  vvp -n $out/models/lockstep.vvp +cycles=$cycles 2>&1 | tee $out/lockstep_icarus.log | grep -v "^sram model\|^sram monitor"
   grep -qx "LOCKSTEP PASS" $out/lockstep_icarus.log || fail "FAIL, Icarus lockstep ($out/lockstep_icarus.log)"
 
   # Compare under Verilator from a random start
   echo "sram checks: Verilator lockstep, $((cycles * 5)) cycles per segment"
   verilator $verilator_flags --top-module sram_lockstep_tb -Mdir $out/lockstep_verilator -o lockstep \
-    tests/sram_lockstep_tb.sv $out/models/rect_model_*.sv $out/models/rect_sram_model.sv $kit_models \
+    $out/models/rect_sram_monitor_pkg.sv tests/sram_lockstep_tb.sv $out/models/rect_model_*.sv \
+    $out/models/rect_sram_bist_monitor.sv $out/models/rect_sram_model.sv $kit_models \
     > $out/lockstep_verilator.build.log 2>&1 \
     || { tail -30 $out/lockstep_verilator.build.log; echo "sram checks: FAIL, Verilator lockstep build"; exit 1; }
   $out/lockstep_verilator/lockstep +cycles=$((cycles * 5)) +verilator+rand+reset+2 +verilator+seed+3 2>&1 \
-    | tee $out/lockstep_verilator.log | grep -v "^sram model\|^- "
+    | tee $out/lockstep_verilator.log | grep -v "^sram model\|^sram monitor\|^- "
   grep -qx "LOCKSTEP PASS" $out/lockstep_verilator.log || fail "FAIL, Verilator lockstep ($out/lockstep_verilator.log)"
 
   echo "sram checks: building the fault bench"
@@ -166,6 +266,8 @@ lockstep() {
     fail "FAIL, random starts do not fill the arrays ($out/start_hashes.log)"
   fi
 
+  monitor_checks
+
   if [ $status -eq 0 ]; then
     echo "sram checks: PASS"
   else
@@ -214,7 +316,7 @@ broken() {
   dir=$out/broken/saf1
   break_core "s/SAF1: aggressor_word\[fault_bit\] = 1'b1;/SAF1: ;/" $dir/rect_sram_model.sv
   echo "sram checks: fault bench on a model whose saf1 does nothing"
-  iverilog -g2012 -s sram_fault_tb -o $dir/fault.vvp tests/sram_fault_tb.sv $dir/rect_sram_model.sv \
+  iverilog -g2012 -s sram_fault_tb -o $dir/fault.vvp $monitor tests/sram_fault_tb.sv $dir/rect_sram_model.sv \
     tb/macros/RM_IHPSG13_1P_*.sv > $dir/build.log 2>&1 || { cat $dir/build.log; exit 1; }
   vvp -n $dir/fault.vvp $indices +sram_fault=saf1,1,5,3 +faulty=1 > $dir/fault.log 2>&1
   if grep -q "reads back unchanged with a fault injected" $dir/fault.log && grep -qx "FAULT BENCH FAIL" $dir/fault.log; then
@@ -230,7 +332,7 @@ broken() {
   break_core "s/logic \[WIDTH-1:0\] memory \[0:WORDS-1\];/logic [WIDTH-1:0] memory [0:WORDS-1] = '{default: '0};/" \
     $dir/rect_sram_model.sv
   echo "sram checks: start hashes of a model whose array starts at zero"
-  verilator $verilator_flags --top-module sram_fault_tb -Mdir $dir/verilator -o fault tests/sram_fault_tb.sv \
+  verilator $verilator_flags --top-module sram_fault_tb -Mdir $dir/verilator -o fault $monitor tests/sram_fault_tb.sv \
     $dir/rect_sram_model.sv tb/macros/RM_IHPSG13_1P_*.sv > $dir/build.log 2>&1 || { tail -30 $dir/build.log; exit 1; }
   for seed in 1 2; do
     $dir/verilator/fault $indices +verilator+rand+reset+2 +verilator+seed+$seed +passes=0 2>&1 \
@@ -252,8 +354,22 @@ broken() {
   exit $status
 }
 
+# Run the monitor bench alone
+monitor() {
+  require
+  mkdir -p $out
+  monitor_checks
+  if [ $status -eq 0 ]; then
+    echo "sram checks: monitor PASS"
+  else
+    echo "sram checks: monitor FAIL"
+  fi
+  exit $status
+}
+
 case "${1:-}" in
   lockstep) lockstep ;;
   broken) broken ;;
-  *) echo "usage: tests/sram_checks.sh lockstep|broken"; exit 2 ;;
+  monitor) monitor ;;
+  *) echo "usage: tests/sram_checks.sh lockstep|broken|monitor"; exit 2 ;;
 esac

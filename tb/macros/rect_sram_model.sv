@@ -113,6 +113,23 @@ module rect_sram_model #(
 
   assign A_DOUT = read_q;
 
+  // Watch the BIST port, which the monitor never drives
+  rect_sram_bist_monitor #(
+    .WORDS(WORDS),
+    .WIDTH(WIDTH),
+    .ADDRESS_WIDTH(ADDRESS_WIDTH)
+  ) u_bist_monitor (
+    .A_BIST_CLK(A_BIST_CLK),
+    .A_BIST_EN(A_BIST_EN),
+    .A_BIST_MEN(A_BIST_MEN),
+    .A_BIST_WEN(A_BIST_WEN),
+    .A_BIST_REN(A_BIST_REN),
+    .A_BIST_ADDR(A_BIST_ADDR),
+    .A_BIST_DIN(A_BIST_DIN),
+    .A_BIST_BM(A_BIST_BM),
+    .A_MEN(A_MEN)
+  );
+
   function automatic string subtype_name(input int kind);
     case (kind)
       SAF0: return "saf0";
@@ -372,6 +389,7 @@ module rect_sram_model #(
     if ($value$plusargs($sformatf("sram_index_%0dx%0d=%%d", WORDS, WIDTH), number)) begin
       index = number;
     end
+    u_bist_monitor.identify(path, index);
     seed = 1;
     if ($value$plusargs("seed=%d", number)) begin
       seed = number;
