@@ -730,6 +730,27 @@ arm it, it judges nothing, and it never drives the model. It cannot see what
 happens between edges, A_BIST_DIN and A_BIST_BM at reads, or unknown values
 under Verilator, which is two-state.
 
+The monitor does not slow the bench measurably. On an idle machine, with
+commit bb15eb1 (before the monitor) and commit 277c630 (with it) built
+alike:
+
+================================== ====================== ======================
+Measure                            Before the monitor     With the monitor
+================================== ====================== ======================
+Sign-off's count of the twelve     41 s                   42 s
+runs (``--only bench -j 4``)
+Twelve runs one after another,     40.4 and 37.3 s        37.6 and 40.8 s
+two repetitions
+Run ``bist`` on one core, three    6.0 to 8.2 s           5.8 to 6.6 s
+repetitions
+Run ``faults`` on one core, three  6.5 to 8.2 s           6.3 to 7.5 s
+repetitions
+================================== ====================== ======================
+
+The difference is well inside the machine's spread from one repetition to
+the next, so nothing was changed to make up for it. The bench stays about
+at sign-off's 40 s, as it was before the monitor.
+
 Each kind of deviation is seen to fail in the monitor's own bench
 (``tests/sram_monitor_tb.sv``, 24 cases in ``make lockstep``, each bad case
 on the deviation that it must give, under Icarus and Verilator, or under
