@@ -354,13 +354,33 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - 0 router violations
      - 4.25 die
      - 70,949 placed
+   * - monitor-1
+     - 277c630
+     - BIST port monitor: own bench, stimulus patches, gatesim on route-12's
+       netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - mutants-4
+     - 9fbc22a RTL, 277c630 bench
+     - mutants with the BIST port monitor
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``model-1.rst``, ``route-1.rst``, ``bench-2.rst``, ``logic-1.rst``,
 ``route-2.rst``, ``signoff-1.rst``, ``route-3.rst``, ``signoff-2.rst``,
 ``route-4.rst``, ``signoff-3.rst``, ``route-5.rst``, ``signoff-4.rst`` (with signoff-5), ``route-6.rst`` (with signoff-6),
 ``route-7.rst``, ``signoff-7.rst``, ``trunks-1.rst``, ``mutants-1.rst``, ``route-8.rst``, ``signoff-8.rst``, ``route-9.rst``, ``mutants-2.rst``, ``route-10.rst``, ``signoff-10.rst``, ``release-1.0.rst``, ``faults-1.rst``, ``mutants-3.rst``, ``decks-1.rst``,
-``release-1.1.rst`` (with route-12 and signoff-11).
+``release-1.1.rst`` (with route-12 and signoff-11), ``monitor-1.rst``,
+``mutants-4.rst``.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is
 written by ``signoff run signoff/ellesmere_rect.toml --record`` (run
