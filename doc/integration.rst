@@ -12,10 +12,11 @@ the interface specification, and the design, floorplan and budgets in the
 design specification.
 
 Figures below name the run that made them, as recorded in the run records.
-route-12 (release 1.1) is the latest complete build and signoff-11 its
-recorded sign-off run. Its layout is route-10's byte for byte and its
-sign-off figures equal signoff-10's, so the figures below that name route-10
-and signoff-10 hold for release 1.1 as well.
+route-13 (release 1.2) is the latest complete build and signoff-12 its
+recorded sign-off run. Its layout is route-10's byte for byte, and its
+sign-off figures equal signoff-10's but for the mutants and the RTL
+simulation time, so the figures below that name route-10 and signoff-10
+hold for release 1.2 as well.
 
 Pins
 ----
@@ -124,7 +125,7 @@ each of sign-off's timing sessions with reports of the paths between the two
 clocks in place of its own, checks that each session still gives sign-off's
 worst slacks, and prints the table. The figures above come from it on
 route-11's sign-off results (commit c72f294), and ``make signoff`` of
-route-12 gave the same table.
+route-12 and of route-13 gave the same table.
 
 The clock arrives at the registers inside the block after the following
 mean delays from its pin, taken over the registers on port paths (route-10,
@@ -489,8 +490,8 @@ Netlists     Equal to the netlists that sign-off read, whose items equiv,
 ============ ==============================================================
 
 The LEF, GDS and netlist checks and the Liberty check at all three corners
-pass on route-7 (signoff-7), route-8 (signoff-8), route-10 (signoff-10)
-and route-12 (signoff-11). The netlists instantiate the kit's
+pass on route-7 (signoff-7), route-8 (signoff-8), route-10 (signoff-10),
+route-12 (signoff-11) and route-13 (signoff-12). The netlists instantiate the kit's
 RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist and
 RM_IHPSG13_1P_256x32_c2_bm_bist, whose views you take from the PDK. The
 block's LVS and DRC treat the macros as black boxes (signoff-10). Use the
@@ -501,8 +502,9 @@ tool.
 Open items
 ----------
 
-The block is not signed off. The items below are open, with their figures.
-The first is the one pending row of the sign-off configuration.
+The block is signed off at release 1.2 (run release-1.2), and the sign-off
+configuration has no pending row. The items below are open outside
+sign-off, with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -511,9 +513,6 @@ The first is the one pending row of the sign-off configuration.
    * - Item
      - Figure
      - Run
-   * - Mutants caught
-     - 24 of 30 against 26; the row's reason starts with 'tool:'
-     - signoff-11, mutants-3
    * - Density and fill
      - The kit's density rules were not run, and the block has no metal
        fill. The extra decks, latch-up among them, read the block once

@@ -664,6 +664,12 @@ Patch                       Removed                       Classes that escape
 ``no_m3_compare``           The compare of M3             2, 3
 =========================== ============================= ====================
 
+``no_checkerboard`` and ``down_elements_upward`` also change the sequence
+that the macros see, so with the port monitor below the run stops at the
+monitor's first error before the fail bits are read. The escapes in the
+table were seen through the fail bits before the monitor (runs faults-1 and
+release-1.1).
+
 BIST port monitor
 ~~~~~~~~~~~~~~~~~
 

@@ -373,6 +373,34 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - n/a
      - n/a
      - n/a
+   * - route-13
+     - bb15eb1 to GDS, 2334366 for make signoff
+     - GDS and make signoff, clean clone (same layout as route-11 and
+       route-12)
+     - +0.194 (sign-off)
+     - 0
+     - +0.048 (sign-off, fast)
+     - 0, then 0 router violations
+     - 4.25 die
+     - 70,949 placed
+   * - signoff-12
+     - 2334366
+     - whole sign-off of route-13, recorded
+     - +0.194
+     - 0
+     - +0.048
+     - 0 router violations
+     - 4.25 die
+     - n/a
+   * - release-1.2
+     - 2334366
+     - make signoff (route-13), --record (signoff-12) and --release runs
+     - +0.194
+     - 0
+     - +0.048
+     - 0 router violations
+     - 4.25 die
+     - 70,949 placed
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``model-1.rst``, ``route-1.rst``, ``bench-2.rst``, ``logic-1.rst``,
@@ -380,9 +408,9 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``route-4.rst``, ``signoff-3.rst``, ``route-5.rst``, ``signoff-4.rst`` (with signoff-5), ``route-6.rst`` (with signoff-6),
 ``route-7.rst``, ``signoff-7.rst``, ``trunks-1.rst``, ``mutants-1.rst``, ``route-8.rst``, ``signoff-8.rst``, ``route-9.rst``, ``mutants-2.rst``, ``route-10.rst``, ``signoff-10.rst``, ``release-1.0.rst``, ``faults-1.rst``, ``mutants-3.rst``, ``decks-1.rst``,
 ``release-1.1.rst`` (with route-12 and signoff-11), ``monitor-1.rst``,
-``mutants-4.rst``.
+``mutants-4.rst``, ``release-1.2.rst`` (with route-13 and signoff-12).
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is
 written by ``signoff run signoff/ellesmere_rect.toml --record`` (run
 signoff-10, on route-10, and again with the same values by signoff-11, on
-route-12) and is not edited by hand.
+route-12, and by signoff-12, on route-13) and is not edited by hand.
