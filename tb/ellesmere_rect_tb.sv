@@ -485,7 +485,6 @@ module ellesmere_rect_tb;
                                            design_lanes, LANES));
   endtask
 
-  // Memory BIST through the TAP
   // Monitor counts at the last request, to compare with after the run
   int monitor_complete_before;
   int monitor_idle_before;
@@ -522,6 +521,7 @@ module ellesmere_rect_tb;
                     name, complete, idle, early, unjudged, runs * chosen, runs * (macros - chosen)));
   endtask
 
+  // Memory BIST through the TAP
   task automatic bist_request(input logic [13:0] select, input bit inject, input bit start);
     logic [3:0] captured;
     logic [63:0] data_out;
