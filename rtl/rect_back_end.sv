@@ -126,6 +126,10 @@ module rect_back_end #(
   logic lane_load;
   logic lane_enable;
   logic [LANES-1:0] lane_read;
+  logic [LANES*4-1:0] bank_read;
+  logic [LANES*4-1:0] address_bank_access;
+  logic [LANES*3-1:0] address_byte;
+  logic [LANES-1:0] address_word_parity;
   logic [LANES-1:0] lane_error;
   logic [LANES-1:0] step_valid;
   logic [LANES-1:0] step_access;
@@ -360,6 +364,9 @@ module rect_back_end #(
       .address_row(address_row[k*11 +: 11]),
       .address_cell_end(address_cell_end[k]),
       .bank_address(bank_address),
+      .address_bank_access(address_bank_access[k*4 +: 4]),
+      .address_byte(address_byte[k*3 +: 3]),
+      .address_word_parity(address_word_parity[k]),
       .row_error(lane_error[k]),
       .read_byte(read_byte),
       .read_word_parity(read_word_parity),
@@ -374,7 +381,8 @@ module rect_back_end #(
     rect_line_cache u_line_cache (
       .clk(clk),
       .rst_n(rst_n),
-      .read(lane_read[k]),
+      .scan_en(scan_en),
+      .read(bank_read[k*4 +: 4]),
       .read_address(bank_address),
       .read_byte(read_byte),
       .read_word_parity(read_word_parity),
@@ -413,10 +421,12 @@ module rect_back_end #(
     .address_valid(address_valid[0]),
     .address_access(address_access),
     .address_row(address_row),
+    .address_bank_access(address_bank_access),
     .fill_write(fill_write),
     .output_full(output_full),
     .lane_enable(lane_enable),
     .lane_read(lane_read),
+    .bank_read(bank_read),
     .lane_error(lane_error),
     .row_miss(row_miss),
     .stall(stall),
@@ -531,7 +541,17 @@ module rect_back_end #(
   end
 
   // Check that no read follows a miss
-  assert property (@(posedge clk) disable iff (!rst_n) !($past(row_miss) && (lane_read != '0)));
+  assert property (@(posedge clk) disable iff (!rst_n) !($past(row_miss) && ((lane_read != '0) || (bank_read != '0))));
+
+  // Check that each line-cache macro is read exactly when its lane's pair needs it
+  // Pixels x and x + 1 lie in rows of both parities, in the word of x and, when x mod 8 = 7, in the next word.
+  for (genvar k = 0; k < LANES; k++) begin : g_read_check
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      assert property (@(posedge clk) disable iff (!rst_n)
+                       bank_read[k*4 + b] == (lane_read[k] && ((address_word_parity[k] == 1'(b % 2))
+                                                                 || (address_byte[k*3 +: 3] == 3'd7))));
+    end
+  end
 
   // Check that the lanes move in lock-step
   assert property (@(posedge clk) disable iff (!rst_n)

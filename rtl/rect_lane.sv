@@ -34,6 +34,9 @@ module rect_lane (
   output logic [10:0] address_row,
   output logic address_cell_end,
   output logic [35:0] bank_address,
+  output logic [3:0] address_bank_access,
+  output logic [2:0] address_byte,
+  output logic address_word_parity,
   input  logic row_error,
 
   // Captured line-cache words
@@ -84,10 +87,11 @@ module rect_lane (
   logic [2:0] slot_pair_even;
   logic [2:0] slot_pair_odd;
 
+  logic straddle;
+  logic [3:0] bank_need;
+
   logic address_present;
   logic address_tile_end;
-  logic [2:0] address_byte;
-  logic address_word_parity;
   logic address_row_parity;
   logic [7:0] address_fraction_x;
   logic [7:0] address_fraction_y;
@@ -192,6 +196,11 @@ module rect_lane (
   assign slot_pair_odd = step_v[18:16];
   assign slot_pair_even = step_v[18:16] + {2'd0, step_v[15]};
 
+  // Read the other word's bank only when the pair straddles a word
+  // Both row parities are always needed, since rows y and y + 1 differ in parity.
+  assign straddle = step_u[17:15] == 3'd7;
+  assign bank_need = {2{step_u[18] || straddle, !step_u[18] || straddle}};
+
   // Register the address stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,6 +213,7 @@ module rect_lane (
   always_ff @(posedge clk) begin
     if (enable) begin
       address_access <= step_access;
+      address_bank_access <= {4{step_access}} & bank_need;
       address_present <= !pad;
       address_row <= step_row;
       address_cell_end <= span_cell_end_q && !continuing;

@@ -3,9 +3,10 @@
 module rect_line_cache (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Lane reads, bank k = 2 * row parity + word parity
-  input  logic read,
+  input  logic [3:0] read,
   input  logic [35:0] read_address,
   input  logic [2:0] read_byte,
   input  logic read_word_parity,
@@ -38,7 +39,7 @@ module rect_line_cache (
     rect_sram_512x64 u_sram (
       .clk(clk),
       .rst_n(rst_n),
-      .read(read),
+      .read(read[k]),
       .write(bank_write),
       .address(bank_address),
       .write_data(write_data[(k % 2)*64 +: 64]),
@@ -55,6 +56,9 @@ module rect_line_cache (
     if (k % 2 == 0) begin : g_pair
       rect_pair_select u_pair (
         .clk(clk),
+        .scan_en(scan_en),
+        .even_read(read[k]),
+        .odd_read(read[k + 1]),
         .even_word(read_data[k]),
         .odd_word(read_data[k + 1]),
         .read_byte(read_byte),

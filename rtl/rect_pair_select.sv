@@ -2,7 +2,10 @@
 
 module rect_pair_select (
   input  logic clk,
+  input  logic scan_en,
 
+  input  logic even_read,
+  input  logic odd_read,
   input  logic [63:0] even_word,
   input  logic [63:0] odd_word,
   input  logic [2:0] read_byte,
@@ -11,19 +14,46 @@ module rect_pair_select (
   output logic [15:0] pair
 );
 
+  logic even_read_q;
+  logic odd_read_q;
+  logic even_clock;
+  logic odd_clock;
   logic [63:0] even_capture;
   logic [63:0] odd_capture;
   logic [2:0] capture_byte;
   logic capture_word_parity;
   logic [127:0] words;
 
-  // Capture right at the macro outputs. A_DOUT holds between reads, so a lane
-  // served early in a split group still presents its words when the group leaves.
+  // Capture right at the macro outputs, only after a read of the bank
+  // A word that was not read this time keeps its last capture, which is also what a lane served
+  // early in a split group needs when the group leaves.
   always_ff @(posedge clk) begin
-    even_capture <= even_word;
-    odd_capture <= odd_word;
+    even_read_q <= even_read;
+    odd_read_q <= odd_read;
     capture_byte <= read_byte;
     capture_word_parity <= read_word_parity;
+  end
+
+  rect_clock_gate u_even_gate (
+    .clk(clk),
+    .enable(even_read_q),
+    .test_enable(scan_en),
+    .gated_clk(even_clock)
+  );
+
+  rect_clock_gate u_odd_gate (
+    .clk(clk),
+    .enable(odd_read_q),
+    .test_enable(scan_en),
+    .gated_clk(odd_clock)
+  );
+
+  always_ff @(posedge even_clock) begin
+    even_capture <= even_word;
+  end
+
+  always_ff @(posedge odd_clock) begin
+    odd_capture <= odd_word;
   end
 
   // Pick pixels x and x + 1 beside the capture registers, so that only 16 bits

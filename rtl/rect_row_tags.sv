@@ -28,6 +28,7 @@ module rect_row_tags #(
   input  logic address_valid,
   input  logic [LANES-1:0] address_access,
   input  logic [LANES*11-1:0] address_row,
+  input  logic [LANES*4-1:0] address_bank_access,
 
   // Other holds
   input  logic fill_write,
@@ -36,6 +37,7 @@ module rect_row_tags #(
   // Lane control
   output logic lane_enable,
   output logic [LANES-1:0] lane_read,
+  output logic [LANES*4-1:0] bank_read,
   output logic [LANES-1:0] lane_error,
   output logic row_miss,
   output logic stall,
@@ -252,12 +254,18 @@ module rect_row_tags #(
   end
 
   assign lane_read = serving & address_access & ~error_q & {LANES{address_valid}};
+
+  // Enable only the banks that each lane's pair needs
+  // The need is registered with the access, so the stall's path to the macros stays as deep as before.
+  for (genvar k = 0; k < LANES; k++) begin : g_bank_read
+    assign bank_read[k*4 +: 4] = {4{serving[k] && !error_q[k] && address_valid}} & address_bank_access[k*4 +: 4];
+  end
   assign lane_error = errored | (serving & error_q);
   assign row_miss = miss;
   assign stall = !advance_q;
 
   // A miss drops every lane enable and every line-cache read in the next cycle
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !($past(miss) && (lane_enable || (lane_read != '0))));
+                   !($past(miss) && (lane_enable || (lane_read != '0) || (bank_read != '0))));
 
 endmodule
