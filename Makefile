@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/ellesmere_rect.toml
 SIGNOFF_THREADS ?= 8
 
 .PHONY: all test bench early model ci unit-bench bench-lanes3 model-selftest place-image route-image \
-  signoff own-checks own-checks-broken placed-checks clock-skew
+  signoff own-checks own-checks-broken placed-checks clock-skew reset-bypass
 
 all: gds
 
@@ -48,7 +48,11 @@ placed-checks:
 model:
 	$(MAKE) -C model/murphi
 
-ci: lockstep lockstep-broken test place early check_floorplan check_floorplan_broken placed-checks
+ci: lockstep lockstep-broken reset-bypass test place early check_floorplan check_floorplan_broken placed-checks
+
+# Reset bypass rule that the flow's static test_mode relies on
+reset-bypass:
+	tests/reset_sync.sh
 
 # Own benches outside sign-off
 unit-bench:

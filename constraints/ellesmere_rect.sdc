@@ -141,12 +141,15 @@ set_port_budget tck 20.0 20.0 [get_ports {tms tdi}] [get_ports {tdo tdo_en}]
 set_port_budget clk $clk_default 0 [get_ports {scan_en test_mode}] {}
 
 # Scan enable and test mode in the flow
-# Both are free there, so that repair also sees the shift paths. Into clk they get three core
-# cycles, which is less than the 24 ns that shift leaves them, to avoid sizing a static input
-# for 8.333 ns. Into s_axil_aclk one period of 16.666 ns is already enough.
+# Both are free there, so that repair also sees the shift paths. Into clk scan_en gets three core
+# cycles, which is less than the 24 ns that shift leaves it, to avoid sizing it for 8.333 ns. Into
+# s_axil_aclk one period of 16.666 ns is already enough. test_mode is static: it changes only while
+# both inputs of each reset bypass agree, which an assertion in rect_reset_sync checks, so no
+# register's next state follows it and its own paths need no repair.
 if {$mode eq "flow"} {
-  set_multicycle_path -setup 3 -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
-  set_multicycle_path -hold 2 -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
+  set_multicycle_path -setup 3 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold 2 -from [get_ports scan_en] -to [get_clocks clk]
+  set_false_path -from [get_ports test_mode]
 
   # The kit allows 2.5 ns of slew, and repair then builds fanout trees of sg13g2_buf_1 at
   # 1.4 ns a stage. A flow-only limit of 0.75 ns makes repair_design drive them properly.

@@ -28,4 +28,9 @@ module rect_reset_sync #(
   assign reset_n = test_mode ? reset_pin_n : lead_q[NOTICE_LEAD-1];
   assign reset_notice = test_mode ? !reset_pin_n : !sample_q[1];
 
+  // Check that test_mode changes only while the bypass changes neither output
+  // Its paths are then static, which the flow's constraints rely on.
+  assert property (@(posedge clk) (test_mode != $past(test_mode))
+                   |-> (reset_pin_n == lead_q[NOTICE_LEAD-1]) && (reset_pin_n == sample_q[1]));
+
 endmodule
