@@ -6,11 +6,71 @@ open_stage $results/4_2_scan.odb
 source $constraints/scan.sdc
 set block [ord::get_db_block]
 
-# Give every tied pin its own tie cell, next to it
+# Share tie cells among nearby pins
 # Synthesis leaves one sg13g2_tiehi on the reset pin of every register without a reset, and repair_design
-# does not buffer a tie net.
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+# does not buffer a tie net. The pins are binned in squares of 60 um, and each bin's pins, taken row by
+# row, share a tie cell in runs of at most 8 (the Liberty's fanout limit), placed at the run's middle.
+# A tie that drives a port keeps it.
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {60 * $dbu}]
+set tie_count 0
+foreach {master port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set pins {}
+  set old_ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend pins [list "[expr {$y / $bin}] [expr {$x / $bin}]" $y $x $iterm]
+    }
+    lappend old_ties $inst $net
+  }
+  set pins [lsort -integer -index 2 $pins]
+  set pins [lsort -integer -index 1 $pins]
+  set bins {}
+  foreach pin $pins {
+    dict lappend bins [lindex $pin 0] $pin
+  }
+
+  set tie_master [[ord::get_db] findMaster $master]
+  set runs 0
+  dict for {key members} $bins {
+    for {set first 0} {$first < [llength $members]} {incr first 8} {
+      set run [lrange $members $first [expr {$first + 7}]]
+      set tie [odb::dbInst_create $block $tie_master tie_shared_$tie_count]
+      set net [odb::dbNet_create $block tie_shared_net_$tie_count]
+      $net setSigType SIGNAL
+      [$tie findITerm $port] connect $net
+      set ys [lsort -integer [lmap pin $run {lindex $pin 1}]]
+      set xs [lsort -integer [lmap pin $run {lindex $pin 2}]]
+      $tie setLocation [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]
+      $tie setPlacementStatus PLACED
+      foreach pin $run {
+        set iterm [lindex $pin 3]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr tie_count
+      incr runs
+    }
+  }
+
+  # Remove the old ties that drive no port
+  foreach {inst net} $old_ties {
+    if {[llength [$net getBTerms]] > 0} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  puts "resize: [llength $pins] pins on $master now share $runs tie cells"
+}
 
 # Buffer every port
 # Sign-off wants a buffer or pad at each port that switches, and repair left 127 ports on logic
@@ -24,7 +84,6 @@ buffer_ports -inputs -outputs
 # 1.36 ns against 0.60 ns, run signoff-6). Each channel's loads of such a net now hang on a
 # buffer of their own in the spine, level with the channel, so that the net stays in the spine and
 # each channel's part runs along its channel only.
-set dbu [$block getDbUnitsPerMicron]
 set channels {}
 set spine_group ""
 foreach region [$block getRegions] {
