@@ -30,7 +30,7 @@ module rect_reset_sync #(
 
   // Check that test_mode changes only while the bypass changes neither output
   // Its paths are then static, which the flow's constraints rely on.
-  assert property (@(posedge clk) (test_mode != $past(test_mode))
-                   |-> (reset_pin_n == lead_q[NOTICE_LEAD-1]) && (reset_pin_n == sample_q[1]));
+  assert property (@(posedge clk) (test_mode == $past(test_mode))
+                   || ((reset_pin_n == lead_q[NOTICE_LEAD-1]) && (reset_pin_n == sample_q[1])));
 
 endmodule
