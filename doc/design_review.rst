@@ -9,7 +9,8 @@ plan. M1 and M2 come from the memory fault list in the design specification
 (Test) and from its reading, by a reader who had no part in it, against the
 BIST controller and collar RTL, the macros' datasheets and the kit's
 netlists. M3 and M4 come from the mutants that survived the fault cases and
-from the BIST port monitor that answers them. Every fix is in the design specification. The Status column gives the
+from the BIST port monitor that answers them. P1 and P2 come from the split
+of release 1.2's power and area by unit and kind (run power-1). Every fix is in the design specification. The Status column gives the
 result and the run record that holds it.
 
 .. list-table::
@@ -92,7 +93,7 @@ result and the run record that holds it.
        shift paths got no hold repair
      - minor
      - scan_en is free in ``shift``, and the flow's constraints leave
-       scan_en and test_mode free
+       scan_en free (test_mode too until P2)
      - sign-off timing of ``shift`` at both corners, scan shift simulation
        through each chain on the final netlist
      - scan shift passes on all 14 chains of the final netlist; shift setup
@@ -276,3 +277,27 @@ result and the run record that holds it.
        both netlists)
      - accepted: a BIST run overwrites the words anyway, so nothing can
        rely on a macro's contents after a run, whole or ended
+   * - P1
+     - Each lane read all four line-cache banks in every active cycle,
+       while a bilinear pair needs both word-parity banks only when it
+       straddles a word (x mod 8 = 7), so 2.25 reads a sample on average.
+       The eight macros drew 38.2 mW of release 1.2's 89.1 mW.
+     - minor
+     - Each lane enables both row parities and the other word parity only
+       for a straddling pair, from a need registered in the address stage,
+       and the capture registers of a bank are clocked only after its read
+     - RTL assertion in every bench run that each macro's read enable
+       equals its lane's need. Reading all four banks or never the
+       straddled word makes it fail in run workload and others
+     - passes (make bench at the change, bench_cycles unchanged at 13,071)
+   * - P2
+     - The flow's constraints left test_mode free, so repair worked on paths
+       from a static input that sign-off never times, since every mode holds
+       it by case analysis
+     - minor
+     - The flow's constraints put a false path on test_mode. The interface
+       allows a change only while both inputs of each reset bypass agree.
+     - RTL assertion in rect_reset_sync in every bench run, and
+       ``make reset-bypass``, where a legal change passes and two illegal
+       ones fail on the assertion
+     - passes (make reset-bypass, make bench)

@@ -355,7 +355,9 @@ Every register outside the TAP is a mux-D scan flop. The chains are
 stitched by the flow, hold at most 600 flops and never mix clock domains.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The clock gates take
 ``scan_en`` as their test enable, and ``test_mode`` bypasses the reset
-synchronizers. In functional use, hold ``scan_en`` and ``test_mode`` low.
+synchronizers. In functional use, hold ``scan_en`` and ``test_mode`` low,
+and change ``test_mode`` only while both reset pins have been steady for
+three cycles of their clocks.
 
 The flow writes the chain list with one line a chain, which gives the
 chain's index, its clock, its length and its first and last flop.

@@ -136,7 +136,10 @@ Port           Dir Width         Description
                                  resets are controlled from the pins
 ============== === ============= ==========================================
 
-In functional use ``scan_en`` and ``test_mode`` are held low.
+In functional use ``scan_en`` and ``test_mode`` are held low. ``test_mode``
+is a static input. Change it only while ``rst_n`` and ``s_axil_aresetn``
+have each been steady for at least three cycles of their clocks, so that
+the bypass changes no reset, and an RTL assertion checks this.
 
 Data formats
 ------------

@@ -99,8 +99,8 @@ Lanes and output
 ~~~~~~~~~~~~~~~~
 
 A lane adds its step to its coordinates once a cycle, forms the line-cache
-addresses, reads all four banks of its own cache copy, selects the 2 x 2
-neighbourhood and interpolates. The accumulator is 28 bits wide and needs no
+addresses, reads the banks of its own cache copy that the sample needs,
+selects the 2 x 2 neighbourhood and interpolates. The accumulator is 28 bits wide and needs no
 guard bits, because every pixel of a valid triangle lies inside the hull of
 its vertices. A pixel outside the frame or in an invalid cell takes FILL,
 makes no cache access and causes no fill, as the in-frame rule of the
@@ -111,7 +111,7 @@ Stage                   Cycle Work
 ======================= ===== ==============================================
 Step                    1     Add the step, tag look-ahead on the new value
 Address                 2     Bank addresses, registered stall applied
-Read                    3     Read of four 512x64 banks
+Read                    3     Read of two or four 512x64 banks
 Capture and select      4     Capture A_DOUT, select the 2 x 2 pixels
 Interpolate             5, 6  Horizontal, then vertical blend and rounding
 Pack                    7-9   Up to three cycles to fill a beat
@@ -164,11 +164,22 @@ integer division, pixel x of that row is in word x / 8, in the bank of word
 parity (x / 8) mod 2 and row parity y mod 2, at address
 64 ((y mod 16) / 2) + (x / 8) / 2. Rows y and y + 1
 of a bilinear sample are always in different row-parity banks, and words
-x / 8 and (x + 1) / 8 are in different word-parity banks or are the same
-word. A lane therefore reads its four banks in each active cycle. The two
-banks of one row parity face each other across a channel, where their words
-are captured and pixels x and x + 1 are selected beside the macros, so only
-16 bits a row parity run from a channel to its lane in the spine.
+x / 8 and (x + 1) / 8 are the same word unless x mod 8 = 7, when they are in
+different word-parity banks. A lane therefore reads, for each sample, both
+row parities in the bank of word parity (x / 8) mod 2, and the other
+word-parity bank as well only when the pair straddles a word. That is 2.25
+macro reads a sample on average instead of four. The address stage forms
+this need and registers it with the bank addresses, so the read enables
+come from registers as before. An RTL assertion checks in every cycle that
+each line-cache macro's read enable equals its lane's need: no read that the
+sample does not need and none that it needs missing. No pixel comparison can
+see a read without need, so this assertion is what catches one.
+
+The two banks of one row parity face each other across a channel, where
+their words are captured and pixels x and x + 1 are selected beside the
+macros, so only 16 bits a row parity run from a channel to its lane in the
+spine. A bank's capture register is clocked through a clock gate only in
+the cycle after the bank was read, and otherwise keeps its word.
 
 One set of 16 row tags serves all copies, because a fill writes all the
 copies. A tag holds the resident row, a valid bit and an error bit for a row
@@ -193,7 +204,8 @@ differ by d with d mod 16 in {0, 1, 15} and d not in {0, 1, -1}, which
 needs lanes 15 or more rows apart. Such a group always misses first. It is
 then served lane by lane, lowest lane first, one lane a cycle once that
 lane's rows are resident, and it leaves with its last lane. The words of
-the lanes served earlier stay on A_DOUT, which holds between reads.
+the lanes served earlier stay in their capture registers, which are
+clocked only after a read of their bank.
 
 The held group is checked again in every held cycle, also in cycles held
 only by a fill write or a full output. The stall event that PERF_STALL
@@ -382,8 +394,12 @@ runs beside the functional logic, and in ``bist`` the BIST controller drives
 the macros' BIST ports at speed. The BIST enable is held at the output of its
 register, because the macros' Liberty has no arc through A_BIST_EN. In
 ``shift`` scan_en is left free so that its tree is timed, and the flow's own
-constraints leave scan_en and test_mode free so that hold repair also covers
-the shift paths. Each mode defines all three clocks.
+constraints leave scan_en free so that hold repair also covers the shift
+paths. test_mode is static in every mode, so the flow's constraints put a
+false path on it and repair never works on its paths. It may change only
+while both inputs of each reset bypass agree, which holds whenever the reset
+pin has been steady for three cycles of its domain, and an RTL assertion in
+the reset synchronizer checks this. Each mode defines all three clocks.
 
 Setup uncertainty is 250 ps and hold uncertainty 50 ps in all modes, with
 5% early and late derates on cells and nets. Setup is signed off at
@@ -1179,8 +1195,12 @@ cells. The macro figures rest on the kit's abstract models and are estimates.
      - 32,000 planned (table below)
      - Counted at the first synthesis
    * - Power
-     - About 100 mW at typical, of which line-cache reads are
-       8 x 68.9 pJ x 120 MHz = 66 mW at full duty (estimate)
+     - About 100 mW at typical planned, of which four line-cache reads a
+       sample were 8 x 68.9 pJ x 120 MHz = 66 mW at full duty. Reads by
+       need (2.25 a sample) are 37 mW at full duty, and 66 mW remains the
+       bound for a tile whose every pair straddles a word. Release 1.2
+       drew 89.1 mW on the workload, 38.2 mW of it in the line-cache
+       macros (run power-1).
      - Liberty internal power
    * - Current a rail
      - 100 mW at 1.2 V is 83 mA, taken as 85 mA, and 105 mA at 1.25 times.
