@@ -73,7 +73,14 @@ puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/${prefix}_congestion.rpt
 
 # Route the changed nets; the router also works on what the first route left
-route_incremental $block $reports/${prefix}_route_drc.rpt
+# A round that changed no net on a clean input skips the route, which is most of its time.
+set input_drc $reports/[dict get {1 6_2_route_drc.rpt 2 6_3_eco_route_drc.rpt} $round]
+if {$rerouted > 0 || ![file exists $input_drc] || [file size $input_drc] > 0} {
+  route_incremental $block $reports/${prefix}_route_drc.rpt
+} else {
+  puts "eco: no net changed and the input routed clean, so no route"
+  close [open $reports/${prefix}_route_drc.rpt w]
+}
 
 # Antenna repair on the detailed route
 # Diodes go in where the routed wires break the rule, and the router joins them. The global

@@ -32,14 +32,14 @@ STAMP := $(FLOW_SRC)/stamp.sh
 OPENROAD := openroad -no_init -exit
 COMMON := $(FLOW_SRC)/common.tcl $(FLOW_ROOT)/constraints/ellesmere_rect.sdc $(FLOW_ROOT)/constraints/scan.sdc
 
-# Run one OpenROAD stage with its log and run time
+# Run one OpenROAD stage with its log and run time (log name $(3) if given)
 define run_stage
 	@mkdir -p $(LOGS) $(FLOW_DIR)/reports
 	@echo "flow: $(1)"
 	@start=$$(date +%s); \
-	$(2) $(OPENROAD) $(FLOW_SRC)/$(1).tcl > $(LOGS)/$(1).log 2>&1; status=$$?; \
-	echo "flow: $(1) took $$(( $$(date +%s) - start )) s, exit $$status"; \
-	if [ $$status -ne 0 ]; then tail -20 $(LOGS)/$(1).log; exit 1; fi
+	$(2) $(OPENROAD) $(FLOW_SRC)/$(1).tcl > $(LOGS)/$(or $(3),$(1)).log 2>&1; status=$$?; \
+	echo "flow: $(or $(3),$(1)) took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	if [ $$status -ne 0 ]; then tail -20 $(LOGS)/$(or $(3),$(1)).log; exit 1; fi
 endef
 
 .PHONY: synth floorplan pdn global_place scan_stitch resize detail_place place cts global_route \
@@ -146,29 +146,29 @@ $(RESULTS)/6_2_detail_route.odb: $(STAMPS)/detail_route.inputs
 
 # Repair on the routed block, from extracted parasitics
 # The incremental route can leave nets open (all four clock trunk nets in run route-3): the open
-# check lists them, eco_reopen routes them again from their guides, and the check must then pass.
+# check lists them, reopen.tcl routes them again from their guides, and the check must then pass.
 CHECK_OPENS := openroad -python -exit -no_init $(FLOW_ROOT)/scripts/check_opens.py
 $(STAMPS)/eco.inputs: $(RESULTS)/6_2_detail_route.odb FORCE
 	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_2_detail_route.odb $(FLOW_SRC)/eco.tcl $(FLOW_SRC)/extract.tcl \
-	  $(FLOW_SRC)/parasitics.tcl $(FLOW_SRC)/eco_reopen.tcl $(FLOW_SRC)/route_procs.tcl $(FLOW_ROOT)/scripts/check_opens.py $(COMMON)
+	  $(FLOW_SRC)/parasitics.tcl $(FLOW_SRC)/reopen.tcl $(FLOW_SRC)/route_procs.tcl $(FLOW_ROOT)/scripts/check_opens.py $(COMMON)
 
 # One round: extract the input, repair and route (stage $(3)), list the open nets and route them
-# again ($(3)_reopen); the round's files are named after $(2)
+# again (reopen.tcl, logged as $(3)_reopen); the round's files are named after $(2)
 define repair_round
 	$(call run_stage,extract,EXTRACT_ODB=$(1) EXTRACT_SPEF=$(2)_before.spef)
 	$(call run_stage,$(3))
 	-$(CHECK_OPENS) $(RESULTS)/$(2)_routed.odb $(FLOW_DIR)/reports/$(2)_opens.txt > $(LOGS)/$(3)_opens.log 2>&1
 	@tail -5 $(LOGS)/$(3)_opens.log
 	@test -s $(FLOW_DIR)/reports/$(2)_opens.txt || { echo "flow: the open check wrote no list"; exit 1; }
-	$(call run_stage,$(3)_reopen)
+	$(call run_stage,reopen,REOPEN_PREFIX=$(2),$(3)_reopen)
 endef
 
 $(RESULTS)/6_3_eco.odb: $(STAMPS)/eco.inputs
 	$(call repair_round,6_2_detail_route.odb,6_3_eco,eco)
 
 # Second repair round, from the first round's routes
-ECO2_INPUTS := $(FLOW_SRC)/eco2.tcl $(FLOW_SRC)/eco2_reopen.tcl $(FLOW_SRC)/eco.tcl $(FLOW_SRC)/extract.tcl \
-  $(FLOW_SRC)/parasitics.tcl $(FLOW_SRC)/eco_reopen.tcl $(FLOW_SRC)/route_procs.tcl $(FLOW_ROOT)/scripts/check_opens.py $(COMMON)
+ECO2_INPUTS := $(FLOW_SRC)/eco2.tcl $(FLOW_SRC)/eco.tcl $(FLOW_SRC)/extract.tcl \
+  $(FLOW_SRC)/parasitics.tcl $(FLOW_SRC)/reopen.tcl $(FLOW_SRC)/route_procs.tcl $(FLOW_ROOT)/scripts/check_opens.py $(COMMON)
 $(STAMPS)/eco2.inputs: $(RESULTS)/6_3_eco.odb FORCE
 	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_3_eco.odb $(ECO2_INPUTS)
 
@@ -176,7 +176,7 @@ $(RESULTS)/6_4_eco2.odb: $(STAMPS)/eco2.inputs
 	$(call repair_round,6_3_eco.odb,6_4_eco2,eco2)
 
 # Useful skew: clock buffers ahead of registers whose data path still misses setup (skew.tcl)
-SKEW_INPUTS := $(FLOW_SRC)/skew.tcl $(FLOW_SRC)/skew_reopen.tcl $(FLOW_SRC)/extract.tcl $(FLOW_SRC)/parasitics.tcl \
+SKEW_INPUTS := $(FLOW_SRC)/skew.tcl $(FLOW_SRC)/reopen.tcl $(FLOW_SRC)/extract.tcl $(FLOW_SRC)/parasitics.tcl \
   $(FLOW_SRC)/route_procs.tcl $(FLOW_ROOT)/scripts/check_opens.py $(COMMON)
 $(STAMPS)/skew.inputs: $(RESULTS)/6_4_eco2.odb FORCE
 	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_4_eco2.odb $(SKEW_INPUTS)

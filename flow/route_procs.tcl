@@ -3,7 +3,7 @@
 # Route again, with the wires of every net that has a non-default rule taken off first
 # An incremental route over the clock trunks' existing wires left them open: all four trunk
 # nets after the repair stage's route on route-3 and route-4, and clk and s_axil_aclk again
-# after an antenna round that followed eco_reopen (trial on route-3's database). With their
+# after an antenna round that followed the reopen stage (trial on route-3's database). With their
 # wires taken off first, the same antenna round left no open and no antenna net (the same
 # trial), so every incremental route here starts with the trunks unrouted.
 proc route_incremental {block drc_report} {

@@ -213,7 +213,12 @@ dict for {name members} $after {
 }
 puts "skew: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/${prefix}_congestion.rpt
-route_incremental $block $reports/${prefix}_route_drc.rpt
+if {$rerouted > 0 || [file size $reports/6_4_eco2_route_drc.rpt] > 0} {
+  route_incremental $block $reports/${prefix}_route_drc.rpt
+} else {
+  puts "skew: no net changed and the input routed clean, so no route"
+  close [open $reports/${prefix}_route_drc.rpt w]
+}
 repair_routed_antennas $block $reports $prefix
 global_connect
 

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 out=${BENCH_OUT:-build/bench}
+mkdir -p $out
 models="tb/macros/rect_sram_monitor_pkg.sv tb/macros/rect_sram_bist_monitor.sv tb/macros/rect_sram_model.sv
   tb/macros/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/macros/RM_IHPSG13_1P_256x48_c2_bm_bist.sv
   tb/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.sv $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"

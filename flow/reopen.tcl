@@ -1,4 +1,4 @@
-# Route again the nets that the repair stage's route left open
+# Route again the nets that a routed repair stage left open
 # In runs route-3 and route-4 the incremental detailed route left all four clock trunk nets
 # (clk, s_axil_aclk, tck and the pad net ahead of the s_axil_aclk tree) open: tck lost its Metal3
 # piece from the port, and the extraction then gave it no connections. The repair stage now
@@ -9,8 +9,7 @@
 source $::env(FLOW_SRC)/common.tcl
 source $::env(FLOW_SRC)/route_procs.tcl
 
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set prefix [dict get {1 6_3_eco 2 6_4_eco2} $round]
+set prefix $::env(REOPEN_PREFIX)
 read_db $results/${prefix}_routed.odb
 set block [ord::get_db_block]
 set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-Metal5
@@ -22,12 +21,12 @@ foreach line [split [read $list] "\n"] {
   lappend names [lindex [split $line "\t"] 0]
 }
 close $list
-puts "eco_reopen: [llength $names] open nets: [join $names {, }]"
+puts "reopen: [llength $names] open nets: [join $names {, }]"
 
 if {[llength $names] > 0} {
   foreach name $names {
     set net [$block findNet $name]
-    if {$net eq "NULL"} { error "eco_reopen: no net $name" }
+    if {$net eq "NULL"} { error "reopen: no net $name" }
     set wire [$net getWire]
     if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
   }
@@ -37,4 +36,4 @@ if {[llength $names] > 0} {
 }
 
 write_db $results/${prefix}.odb
-puts "eco_reopen: done"
+puts "reopen: done"
