@@ -30,7 +30,9 @@ puts "cts: [llength $macro_clocks] macros taken off the tree"
 # Liberty's fanout limit of 8 binds the tree, so clusters hold 8 sinks at most.
 # The tree buffers are sg13g2_buf_8: given buf_16 as well, the builder took it for all 2,075 of
 # them (run route-3), and the supply pin of one such leaf carried 118.6% of the derated current
-# limit in its Metal1 piece (supply EM check).
+# limit in its Metal1 piece (supply EM check). The root buffer is sg13g2_buf_8 too, because the
+# builder uses it at every branching level of each gated clock's tree: with sg13g2_buf_16 release
+# 1.2 had 534 of them, 24,222 um2, for trees of 40 to 512 registers (run power-1).
 repair_clock_inverters
 set clock_nets {}
 foreach port {clk s_axil_aclk tck} {
@@ -42,7 +44,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: [llength $clock_nets] clock nets"
-clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf sg13g2_buf_16 \
+clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf sg13g2_buf_8 \
   -buf_list {sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
