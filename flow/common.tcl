@@ -9,13 +9,19 @@ set reports $flow_dir/reports
 set constraints $::env(FLOW_ROOT)/constraints
 set macro_masters $::env(MACROS)
 
+# Standard-cell Liberty from the platform, the copy that sign-off reads
+# The kit's copy (revision 0.1.4) gives most input pins a capacitance range, and OpenSTA loads late
+# paths with its top and early paths with its bottom. On release 1.2 the flow then read setup up to
+# 0.33 ns and hold up to 0.06 ns worse than sign-off. The platform's copy (0.1.3) has one value a pin.
+set cell_liberty $platform/lib
+
 set_thread_count $::env(THREADS)
 
 proc read_libraries {corner} {
-  global kit macro_masters
+  global kit cell_liberty macro_masters
   set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
   set macro_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${suffix}.lib
+  read_liberty $cell_liberty/sg13g2_stdcell_${suffix}.lib
   foreach master $macro_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_${macro_suffix}.lib
   }
@@ -99,18 +105,29 @@ proc open_stage {odb} {
 # Timing views at both corners, for the stages from the clock tree on
 # Port budgets follow the tree's mean arrival once it is built, and OpenSTA can't replace
 # a port delay that has a reference pin, so the SDC is read once with the tree's state.
-proc open_stage_corners {odb tree_built} {
-  global kit macro_masters platform
+# A stage with extracted parasitics names their base, and they are read ahead of the SDC. The SDC
+# picks the register nearest the mean clock arrival from the timing it finds, and without wires it
+# picked one that cut 0.084 ns from every clk input budget against sign-off's pick.
+proc open_stage_corners {odb tree_built {spef_base ""}} {
+  global kit cell_liberty macro_masters platform
   read_db $odb
   define_corners slow fast
   foreach corner {slow fast} {
     set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
     set macro_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${suffix}.lib
+    read_liberty -corner $corner $cell_liberty/sg13g2_stdcell_${suffix}.lib
     foreach master $macro_masters {
       read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_${macro_suffix}.lib
     }
   }
+
+  # Read the extracted parasitics before the port budgets
+  if {$spef_base ne ""} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner ${spef_base}_$corner.spef
+    }
+  }
+
   set ::clock_tree_built $tree_built
   read_flow_sdc
   source $platform/setRC.tcl

@@ -13,7 +13,7 @@ source $::env(FLOW_SRC)/route_procs.tcl
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set input [dict get {1 6_2_detail_route.odb 2 6_3_eco.odb} $round]
 set prefix [dict get {1 6_3_eco 2 6_4_eco2} $round]
-open_stage_corners $results/$input 1
+open_stage_corners $results/$input 1 $results/${prefix}_before
 source $constraints/scan.sdc
 set block [ord::get_db_block]
 
@@ -21,6 +21,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 
 # Extracted parasitics of each corner, from the extraction session before this one
+# They are read again after the SDC, as sign-off does, so that its port loads are timed with them.
 foreach corner {slow fast} {
   read_spef -corner $corner $results/${prefix}_before_$corner.spef
 }
@@ -49,11 +50,11 @@ proc net_pins {block} {
 set before [net_pins $block]
 
 # Repair slew, capacitance and fanout, then setup and hold
-# Margins as after the tree
+# Margins as after the tree, with 0.01 ns more setup for the routes of the new cells
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+repair_timing -setup -setup_margin 0.21 -repair_tns 100
+repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 

@@ -7,7 +7,7 @@
 # of the clock pin of each register whose data path misses, one at a time and up to four in a
 # chain, while the register's outgoing paths keep their setup margin and its data and scan inputs
 # their hold margin, at both corners. A buffer that would break either is taken out again.
-# The timing is the flow's (scan enable and test mode free, so shift paths are held too), from the
+# The timing is the flow's (scan enable free, so shift paths are held too), from the
 # extracted parasitics of the input; the new nets are timed without wires until they are routed.
 
 source $::env(FLOW_SRC)/common.tcl
@@ -15,18 +15,20 @@ source $::env(FLOW_SRC)/route_procs.tcl
 
 set input 6_4_eco2.odb
 set prefix 6_5_skew
-open_stage_corners $results/$input 1
+open_stage_corners $results/$input 1 $results/${prefix}_before
 source $constraints/scan.sdc
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+
+# Read the parasitics again after the SDC, as eco.tcl does
 foreach corner {slow fast} {
   read_spef -corner $corner $results/${prefix}_before_$corner.spef
 }
 
 # Margins, in ns
-set setup_target 0.10
-set out_margin 0.10
-set hold_margin 0.05
+set setup_target 0.21
+set out_margin 0.21
+set hold_margin 0.06
 set chain_limit 4
 set register_limit 32
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
@@ -123,8 +125,9 @@ proc find_register {block name} {
   return $inst
 }
 
-# Registers whose data path misses setup, worst first
-set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+# Registers whose data path misses the setup target, worst first
+set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_target \
+  -sort_by_slack]
 set endpoints {}
 foreach path $paths {
   lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]

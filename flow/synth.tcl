@@ -5,7 +5,8 @@ yosys -import
 set top ellesmere_rect
 set out $::env(FLOW_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set stdcell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Standard cells from the platform's Liberty, which the later stages and sign-off read too
+set stdcell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set period_ps [expr {round($::env(CLOCK_PERIOD) * 1000)}]
 
 # Read cell and macro views

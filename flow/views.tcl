@@ -20,7 +20,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   foreach corner {slow typ fast} {
     set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
     set macro_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${suffix}.lib
+    read_liberty -corner $corner $cell_liberty/sg13g2_stdcell_${suffix}.lib
     foreach master $macro_masters {
       read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_${macro_suffix}.lib
     }
