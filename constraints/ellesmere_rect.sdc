@@ -141,14 +141,18 @@ set_port_budget tck 20.0 20.0 [get_ports {tms tdi}] [get_ports {tdo tdo_en}]
 set_port_budget clk $clk_default 0 [get_ports {scan_en test_mode}] {}
 
 # Scan enable and test mode in the flow
-# Both are free there, so that repair also sees the shift paths. Into clk scan_en gets three core
-# cycles, which is less than the 24 ns that shift leaves it, to avoid sizing it for 8.333 ns. Into
-# s_axil_aclk one period of 16.666 ns is already enough. test_mode is static: it changes only while
-# both inputs of each reset bypass agree, which an assertion in rect_reset_sync checks, so no
-# register's next state follows it and its own paths need no repair.
+# scan_en is free there, so that repair also sees the shift paths. Into clk it gets three core cycles,
+# which is less than the 24 ns that shift leaves it, to avoid sizing it for 8.333 ns. Into
+# s_axil_aclk the check runs from clk's edge at 8.333 ns to s_axil_aclk's at 16.666 ns, so it gets
+# two s_axil_aclk cycles (21.7 ns after the budget), also less than shift's 24 ns. test_mode is
+# static: it changes only while both inputs of each reset bypass agree, which an assertion in
+# rect_reset_sync checks, so no register's next state follows it and its own paths need no repair.
 if {$mode eq "flow"} {
   set_multicycle_path -setup 3 -from [get_ports scan_en] -to [get_clocks clk]
   set_multicycle_path -hold 2 -from [get_ports scan_en] -to [get_clocks clk]
+  # A hold multiplier of 2 keeps the hold check on the edges it had without the setup multiplier
+  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks s_axil_aclk]
+  set_multicycle_path -hold 2 -from [get_ports scan_en] -to [get_clocks s_axil_aclk]
   set_false_path -from [get_ports test_mode]
 
   # The kit allows 2.5 ns of slew, and repair then builds fanout trees of sg13g2_buf_1 at
