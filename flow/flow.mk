@@ -43,7 +43,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan pdn global_place scan_stitch resize detail_place place cts global_route \
-  detail_route eco eco2 skew trunks final gds flow-report check-opens-broken \
+  detail_route eco eco2 skew eco3 trunks final gds flow-report check-opens-broken \
   check_floorplan check_floorplan_broken flow-clean FORCE
 
 synth: $(RESULTS)/1_synth.v
@@ -59,6 +59,7 @@ detail_route: $(RESULTS)/6_2_detail_route.odb
 eco: $(RESULTS)/6_3_eco.odb
 eco2: $(RESULTS)/6_4_eco2.odb
 skew: $(RESULTS)/6_5_skew.odb
+eco3: $(RESULTS)/6_6_eco3.odb
 trunks: $(RESULTS)/6_3_trunks.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
@@ -184,13 +185,23 @@ $(STAMPS)/skew.inputs: $(RESULTS)/6_4_eco2.odb FORCE
 $(RESULTS)/6_5_skew.odb: $(STAMPS)/skew.inputs
 	$(call repair_round,6_4_eco2.odb,6_5_skew,skew)
 
+# Third repair round, on the skew stage's routes
+# The skew stage times its new clock buffers without wires, and the repair rounds' own changes move
+# once routed, so the last round repairs setup and hold from the routes as they are.
+ECO3_INPUTS := $(FLOW_SRC)/eco3.tcl $(ECO2_INPUTS)
+$(STAMPS)/eco3.inputs: $(RESULTS)/6_5_skew.odb FORCE
+	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_5_skew.odb $(ECO3_INPUTS)
+
+$(RESULTS)/6_6_eco3.odb: $(STAMPS)/eco3.inputs
+	$(call repair_round,6_5_skew.odb,6_6_eco3,eco3)
+
 # Clock trunks widened where the router tapered them at pins
 # It must follow the last route, because every incremental route brings the tapers back. The repair
 # on the routed block (ECO=1, the default) fixes setup, hold and slew from extracted parasitics in
-# two rounds and then skews the clocks of registers that still miss; ECO=0 takes the detailed
-# route as it is.
+# two rounds, skews the clocks of registers that still miss and repairs once more; ECO=0 takes the
+# detailed route as it is.
 ECO ?= 1
-TRUNKS_INPUT := $(if $(filter 1,$(ECO)),6_5_skew.odb,6_2_detail_route.odb)
+TRUNKS_INPUT := $(if $(filter 1,$(ECO)),6_6_eco3.odb,6_2_detail_route.odb)
 export TRUNKS_INPUT
 $(STAMPS)/trunks.inputs: $(RESULTS)/$(TRUNKS_INPUT) FORCE
 	@$(STAMP) $@ "$(TRUNKS_INPUT)" $(RESULTS)/$(TRUNKS_INPUT) $(FLOW_SRC)/trunks.tcl $(FLOW_SRC)/common.tcl
