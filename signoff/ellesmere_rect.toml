@@ -9,8 +9,8 @@ gds = "build/flow/results/6_final.gds"
 
 # Release 1.3 targets
 # Power and cell area come down by 15% and 5% from release 1.2 (89.06 mW, 1,103,300 um2), and no
-# setup or hold margin of release 1.2 (0.1936 and 0.0479 ns, rounded down) is given away in any mode
-# or corner.
+# setup or hold margin of release 1.2 (0.1936 and 0.0479 ns, rounded down) is given away. Sign-off's
+# setup_slack_ns and hold_slack_ns are already the worst over every mode and corner.
 [[goal]]
 figure = "power_mw"
 max = 75.7
@@ -21,22 +21,10 @@ max = 1048000
 
 [[goal]]
 figure = "setup_slack_ns"
-value = """min(setup_slack_func_slow_1p08V_125C_ns, setup_slack_func_typ_1p20V_25C_ns,
-    setup_slack_func_fast_1p32V_m40C_ns, setup_slack_shift_slow_1p08V_125C_ns,
-    setup_slack_shift_typ_1p20V_25C_ns, setup_slack_shift_fast_1p32V_m40C_ns,
-    setup_slack_bist_slow_1p08V_125C_ns, setup_slack_bist_typ_1p20V_25C_ns,
-    setup_slack_bist_fast_1p32V_m40C_ns, setup_slack_jtag_slow_1p08V_125C_ns,
-    setup_slack_jtag_typ_1p20V_25C_ns, setup_slack_jtag_fast_1p32V_m40C_ns)"""
 min = 0.193
 
 [[goal]]
 figure = "hold_slack_ns"
-value = """min(hold_slack_func_slow_1p08V_125C_ns, hold_slack_func_typ_1p20V_25C_ns,
-    hold_slack_func_fast_1p32V_m40C_ns, hold_slack_shift_slow_1p08V_125C_ns,
-    hold_slack_shift_typ_1p20V_25C_ns, hold_slack_shift_fast_1p32V_m40C_ns,
-    hold_slack_bist_slow_1p08V_125C_ns, hold_slack_bist_typ_1p20V_25C_ns,
-    hold_slack_bist_fast_1p32V_m40C_ns, hold_slack_jtag_slow_1p08V_125C_ns,
-    hold_slack_jtag_typ_1p20V_25C_ns, hold_slack_jtag_fast_1p32V_m40C_ns)"""
 min = 0.047
 
 # Kit memories
