@@ -186,8 +186,8 @@ $(RESULTS)/6_5_skew.odb: $(STAMPS)/skew.inputs
 	$(call repair_round,6_4_eco2.odb,6_5_skew,skew)
 
 # Third repair round, on the skew stage's routes
-# The skew stage times its new clock buffers without wires, and the repair rounds' own changes move
-# once routed, so the last round repairs setup and hold from the routes as they are.
+# The skew stage times its new clock buffers without wires, so the last round repairs hold from the
+# routes as they are (eco.tcl).
 ECO3_INPUTS := $(FLOW_SRC)/eco3.tcl $(ECO2_INPUTS)
 $(STAMPS)/eco3.inputs: $(RESULTS)/6_5_skew.odb FORCE
 	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_5_skew.odb $(ECO3_INPUTS)
@@ -198,7 +198,7 @@ $(RESULTS)/6_6_eco3.odb: $(STAMPS)/eco3.inputs
 # Clock trunks widened where the router tapered them at pins
 # It must follow the last route, because every incremental route brings the tapers back. The repair
 # on the routed block (ECO=1, the default) fixes setup, hold and slew from extracted parasitics in
-# two rounds, skews the clocks of registers that still miss and repairs once more; ECO=0 takes the
+# two rounds, skews the clocks of registers that still miss and repairs hold once more; ECO=0 takes the
 # detailed route as it is.
 ECO ?= 1
 TRUNKS_INPUT := $(if $(filter 1,$(ECO)),6_6_eco3.odb,6_2_detail_route.odb)
