@@ -754,7 +754,7 @@ def main():
     # Count what each stage inserted, from its log
     if arguments.logs:
         figures_of = [
-            ("Ties", r"RSZ-0042\] Inserted (\d+) tie"),
+            ("Ties", r"RSZ-0042\] Inserted (\d+) tie|^resize: \d+ pins on sg13g2_tie\w+ now share (\d+) tie cells"),
             ("Port buffers", r"RSZ-002[78]\] Inserted (\d+) \S+ (?:input|output) buffers"),
             ("Channel feeds", r"^resize: (\d+) channel feed buffers"),
             ("Buffers", r"RSZ-00(?:38|40)\] Inserted (\d+) buffers"),
@@ -765,7 +765,8 @@ def main():
             ("Skewed registers", r"^skew: (\d+) registers skewed"),
         ]
         order = ["floorplan", "scan_stitch", "resize", "detail_place", "cts", "global_route", "detail_route",
-                 "eco", "eco_reopen", "eco2", "eco2_reopen", "skew", "skew_reopen", "trunks", "final"]
+                 "eco", "eco_reopen", "eco2", "eco2_reopen", "skew", "skew_reopen", "eco3", "eco3_reopen", "trunks",
+                 "final"]
         logs = sorted(glob.glob(os.path.join(arguments.logs, "*.log")),
                       key=lambda path: (order.index(os.path.basename(path)[:-4])
                                         if os.path.basename(path)[:-4] in order else len(order), path))
@@ -775,7 +776,8 @@ def main():
         rows = []
         for path in logs:
             text = read_text(path)
-            counts = [sum(int(value) for value in re.findall(pattern, text, re.M)) for _, pattern in figures_of]
+            counts = [sum(int("".join(value) if isinstance(value, tuple) else value)
+                          for value in re.findall(pattern, text, re.M)) for _, pattern in figures_of]
             if any(counts):
                 rows.append([os.path.basename(path)[:-4]] + [f"{count:,}" if count else "" for count in counts])
                 for (label, _), count in zip(figures_of, counts):
