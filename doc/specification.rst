@@ -1200,7 +1200,8 @@ cells. The macro figures rest on the kit's abstract models and are estimates.
        need (2.25 a sample) are 37 mW at full duty, and 66 mW remains the
        bound for a tile whose every pair straddles a word. Release 1.2
        drew 89.1 mW on the workload, 38.2 mW of it in the line-cache
-       macros (run power-1).
+       macros (run power-1), and route-14, which reads by need, 65.0 mW
+       with 17.9 mW in those macros (run power-2).
      - Liberty internal power
    * - Current a rail
      - 100 mW at 1.2 V is 83 mA, taken as 85 mA, and 105 mA at 1.25 times.

@@ -401,6 +401,43 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - 0 router violations
      - 4.25 die
      - 70,949 placed
+   * - power-1
+     - 2334366
+     - power and area of route-13 by group, unit and kind
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.103 cells
+     - 70,949 placed
+   * - timing-1
+     - 4cd0ac5
+     - flow timing against sign-off on route-13's database
+     - -0.073 flow, +0.193 after the fix
+     - n/a
+     - +0.041 flow, +0.048 after the fix
+     - n/a
+     - n/a
+     - n/a
+   * - route-14
+     - 4cd0ac5
+     - GDS and make signoff, clean clone (SIGNOFF FAIL: goals error,
+       record, mutants open)
+     - +0.115 (sign-off)
+     - 0
+     - +0.029 (sign-off, fast)
+     - 0, then 0 router violations
+     - 1.033 cells
+     - 63,282 placed
+   * - power-2
+     - 4cd0ac5
+     - power and area of route-14 by group, unit and kind
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.033 cells
+     - 63,282 placed
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``model-1.rst``, ``route-1.rst``, ``bench-2.rst``, ``logic-1.rst``,
@@ -408,7 +445,9 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``route-4.rst``, ``signoff-3.rst``, ``route-5.rst``, ``signoff-4.rst`` (with signoff-5), ``route-6.rst`` (with signoff-6),
 ``route-7.rst``, ``signoff-7.rst``, ``trunks-1.rst``, ``mutants-1.rst``, ``route-8.rst``, ``signoff-8.rst``, ``route-9.rst``, ``mutants-2.rst``, ``route-10.rst``, ``signoff-10.rst``, ``release-1.0.rst``, ``faults-1.rst``, ``mutants-3.rst``, ``decks-1.rst``,
 ``release-1.1.rst`` (with route-12 and signoff-11), ``monitor-1.rst``,
-``mutants-4.rst``, ``release-1.2.rst`` (with route-13 and signoff-12).
+``mutants-4.rst``, ``release-1.2.rst`` (with route-13 and signoff-12),
+``power-1.rst``, ``timing-1.rst``, ``route-14.rst`` (with its trials of a
+third repair round) and ``power-2.rst``.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is
 written by ``signoff run signoff/ellesmere_rect.toml --record`` (run
