@@ -29,7 +29,10 @@ Sign-off
 Every other check passed, among them slack (66 of 66), electrical, power,
 IR, routing, antenna, DRC, LVS, equivalence, gate simulation, coverage and
 faults (9 of 9). Of the own checks, supply EM, scan shift and four-state
-passed, and the clock-trunk check failed (below).
+passed, and the clock-trunk check failed (below). The hand-off view checks
+passed, each bad input failed as it must, and ``make clock-skew`` found
+sign-off's worst slacks in every mode and corner. ``make signoff`` took
+4,638 s and exited with status 1.
 
 ================================ ============ ============ ============
 Figure                           Release 1.2  route-14     Target 1.3
