@@ -6,13 +6,17 @@
 source $::env(FLOW_SRC)/common.tcl
 source $::env(FLOW_SRC)/route_procs.tcl
 
-# Round of the repair
+# Round of the repair: its input, the prefix of its files and the input's router report
 # The first round reads the detailed route and the second the first round's result, because a
 # round sizes its new buffers for routes that it has not yet made: on route-8 a sg13g2_buf_1 that
-# the repair had added drove 169 fF once routed, and sign-off read setup at -0.116 ns.
+# the repair had added drove 169 fF once routed, and sign-off read setup at -0.116 ns. The third
+# reads the skew stage's result.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set input [dict get {1 6_2_detail_route.odb 2 6_3_eco.odb 3 6_5_skew.odb} $round]
-set prefix [dict get {1 6_3_eco 2 6_4_eco2 3 6_6_eco3} $round]
+lassign [dict get {
+  1 {6_2_detail_route.odb 6_3_eco 6_2_route_drc.rpt}
+  2 {6_3_eco.odb 6_4_eco2 6_3_eco_route_drc.rpt}
+  3 {6_5_skew.odb 6_6_eco3 6_5_skew_route_drc.rpt}
+} $round] input prefix input_drc
 open_stage_corners $results/$input 1 $results/${prefix}_before
 source $constraints/scan.sdc
 set block [ord::get_db_block]
@@ -79,7 +83,7 @@ global_route -end_incremental -congestion_report_file $reports/${prefix}_congest
 
 # Route the changed nets; the router also works on what the first route left
 # A round that changed no net on a clean input skips the route, which is most of its time.
-set input_drc $reports/[dict get {1 6_2_route_drc.rpt 2 6_3_eco_route_drc.rpt 3 6_5_skew_route_drc.rpt} $round]
+set input_drc $reports/$input_drc
 if {$rerouted > 0 || ![file exists $input_drc] || [file size $input_drc] > 0} {
   route_incremental $block $reports/${prefix}_route_drc.rpt
 } else {
