@@ -11,6 +11,12 @@ sign-off reads (run timing-1), with repair margins at the release's slack
 targets. The flow took 9,160 s to GDS, of which detailed routing took
 3,172 s and the two repair rounds 2,589 and 1,238 s.
 
+.. image:: route-14.png
+   :width: 600
+
+The picture is the routed GDS from ``make route-image``. The floorplan and
+macro places are route-13's.
+
 Sign-off
 --------
 
