@@ -38,7 +38,8 @@ clock-skew:
 
 own-checks: supply-em clock-trunks scan-shift four-state
 
-own-checks-broken: supply-em-broken clock-trunks-broken scan-shift-broken four-state-broken scan-shift-cases
+own-checks-broken: supply-em-broken clock-trunks-broken scan-shift-broken four-state-broken scan-shift-cases \
+  macro-power-broken
 
 # Own checks that need no routed block: bad inputs, and the placed netlist's chains and resets
 placed-checks:
