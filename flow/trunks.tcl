@@ -193,8 +193,8 @@ proc near {x1 y1 x2 y2} {
   return 0
 }
 set obstacles {}
-proc add_obstacle {layer owner x1 y1 x2 y2} {
-  if {[near $x1 $y1 $x2 $y2]} { dict lappend ::obstacles [$layer getName] [list $owner $x1 $y1 $x2 $y2] }
+proc add_obstacle {layer owner kind x1 y1 x2 y2} {
+  if {[near $x1 $y1 $x2 $y2]} { dict lappend ::obstacles [$layer getName] [list $owner $kind $x1 $y1 $x2 $y2] }
 }
 
 set path_iterator [odb::dbWirePathItr]
@@ -211,10 +211,10 @@ foreach net [$block getNets] {
         if {[$shape isVia]} {
           set via [$shape getTechVia]
           if {$via eq "NULL" || $via eq ""} { set via [$shape getVia] }
-          add_obstacle [$via getBottomLayer] $net {*}$box
-          add_obstacle [$via getTopLayer] $net {*}$box
+          add_obstacle [$via getBottomLayer] $net wire {*}$box
+          add_obstacle [$via getTopLayer] $net wire {*}$box
         } else {
-          add_obstacle [$shape getTechLayer] $net {*}$box
+          add_obstacle [$shape getTechLayer] $net wire {*}$box
         }
       }
     }
@@ -225,17 +225,17 @@ foreach net [$block getNets] {
       if {[$sbox isVia]} {
         set via [$sbox getTechVia]
         if {$via eq "NULL" || $via eq ""} { set via [$sbox getBlockVia] }
-        add_obstacle [$via getBottomLayer] $net {*}$box
-        add_obstacle [$via getTopLayer] $net {*}$box
+        add_obstacle [$via getBottomLayer] $net supply {*}$box
+        add_obstacle [$via getTopLayer] $net supply {*}$box
       } else {
-        add_obstacle [$sbox getTechLayer] $net {*}$box
+        add_obstacle [$sbox getTechLayer] $net supply {*}$box
       }
     }
   }
   foreach bterm [$net getBTerms] {
     foreach pin [$bterm getBPins] {
       foreach box [$pin getBoxes] {
-        add_obstacle [$box getTechLayer] $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        add_obstacle [$box getTechLayer] $net pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       }
     }
   }
@@ -247,26 +247,27 @@ foreach inst [$block getInsts] {
     set owner [$iterm getNet]
     if {$owner eq "NULL"} { set owner $iterm }
     foreach {layer rect} [join [$iterm getGeometries]] {
-      add_obstacle $layer $owner [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+      add_obstacle $layer $owner pin [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
     }
   }
   foreach box [[$inst getMaster] getObstructions] {
     set layer [$box getTechLayer]
     if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-      add_obstacle $layer $inst [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]
+      add_obstacle $layer $inst obstruction [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]
     }
   }
 }
 
-# Name the nearest foreign shape that breaks the layer's spacing table against a wide box
-# An empty result means that the box is clear. The gap is measured edge to edge, or corner to
+# List the foreign shapes that break the layer's spacing table against a wide box, each {owner kind text}
+# An empty list means that the box is clear. The gap is measured edge to edge, or corner to
 # corner, and the table is read at the wider of the two shapes and their parallel run.
-proc conflict {net layer box} {
+proc conflicts {net layer box} {
   lassign $box x1 y1 x2 y2
   set width [expr {min($x2 - $x1, $y2 - $y1)}]
-  if {![dict exists $::obstacles [$layer getName]]} { return "" }
+  if {![dict exists $::obstacles [$layer getName]]} { return {} }
+  set found {}
   foreach obstacle [dict get $::obstacles [$layer getName]] {
-    lassign $obstacle owner ox1 oy1 ox2 oy2
+    lassign $obstacle owner kind ox1 oy1 ox2 oy2
     if {$owner eq $net} continue
     set dx [expr {max(0, $ox1 - $x2, $x1 - $ox2)}]
     set dy [expr {max(0, $oy1 - $y2, $y1 - $oy2)}]
@@ -280,29 +281,47 @@ proc conflict {net layer box} {
       set needed [$layer getSpacing $wider [expr {max(0, $run)}]]
     }
     if {$gap < $needed} {
-      return [format "%s at %.3f um against %.3f um" [$owner getName] [expr {double($gap) / $::dbu}] [expr {double($needed) / $::dbu}]]
+      lappend found [list $owner $kind [format "%s at %.3f um against %.3f um" [$owner getName] \
+        [expr {double($gap) / $::dbu}] [expr {double($needed) / $::dbu}]]]
     }
   }
-  return ""
+  return $found
 }
 
-# Give the rule to every piece that clears its neighbours
+# Give the rule to every piece that clears its neighbours, or that only signal wires block
+# The blocking nets are routed again below, around the widened piece.
 set report_file [open $reports/6_3_trunks.txt w]
 puts $report_file "# net layer from to width_um result"
 set widened {}
+set moved {}
 foreach piece $pieces {
   lassign $piece net index layer_rule wide
   set layer [$layer_rule getLayer]
-  set reason ""
+  set found {}
   foreach box $wide {
-    set reason [conflict $net $layer $box]
-    if {$reason ne ""} break
+    lappend found {*}[conflicts $net $layer $box]
   }
-  if {$reason eq ""} {
+  set reason ""
+  set blockers {}
+  foreach finding $found {
+    lassign $finding owner kind text
+    if {$kind ne "wire" || [$owner getSigType] ne "SIGNAL" || [$owner getNonDefaultRule] ne "NULL"} {
+      set reason $text
+      break
+    }
+    if {$owner ni $blockers} { lappend blockers $owner }
+  }
+  if {$reason ne ""} {
+    set result "left at the default width, $reason"
+  } elseif {[llength $blockers]} {
+    dict lappend widened $net $index
+    foreach owner $blockers {
+      if {$owner ni $moved} { lappend moved $owner }
+    }
+    set result "widened, [join [lmap owner $blockers {$owner getName}] {, }] routed again"
+  } else {
     dict lappend widened $net $index
     set result widened
-  } else {
-    set result "left at the default width, $reason"
   }
   set line [format "%s %s (%s %s) (%s %s) %.3f %s" [$net getName] [$layer getName] {*}[piece_ends $piece] \
     [expr {double([$layer_rule getWidth]) / $dbu}] $result]
@@ -310,6 +329,11 @@ foreach piece $pieces {
   puts $report_file $line
 }
 close $report_file
+
+# Take the blocking nets' wires off
+foreach net $moved {
+  odb::dbWire_destroy [$net getWire]
+}
 
 # Rewrite the nets with the widened paths
 dict for {net indices} $widened {
@@ -323,5 +347,56 @@ dict for {net indices} $widened {
 
 set count [llength [join [dict values $widened]]]
 puts "trunks: $count of [llength $pieces] paths widened"
+
+# Route the blocking nets again around the fixed trunks
+# An incremental route over the trunks' own wires once left them open (route_procs.tcl), so
+# their paths are marked FIXED for the route, which the router keeps as they are, and are
+# given back their own type after it.
+if {[llength $moved]} {
+  puts "trunks: routing [llength $moved] nets again: [join [lmap net $moved {$net getName}] {, }]"
+  set kept {}
+  set fixed {}
+  foreach net $trunks {
+    set paths [read_wire [$net getWire]]
+    dict set kept $net $paths
+    write_wire [$net getWire] [lmap entry $paths {lset entry 0 2 FIXED}]
+    dict set fixed $net [read_wire [$net getWire]]
+  }
+
+  # Cover the trunks with obstructions for the route
+  # The router reads a fixed wire at the layer's default width whatever its rule, and on route-14 it
+  # put _40799_ back 0.180 um from the widened tck piece, so every trunk segment is an obstruction too.
+  set obstructions {}
+  foreach net $trunks {
+    $path_iterator begin [$net getWire]
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $item]} {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        if {![$shape isVia]} {
+          lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  puts "trunks: [llength $obstructions] trunk segments covered for the route"
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+  detailed_route -output_drc $reports/6_3_trunks_route_drc.rpt -droute_end_iter $::env(ROUTE_PASSES) -verbose 1
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+
+  # Check that the trunks came through the route unchanged
+  dict for {net paths} $kept {
+    if {[read_wire [$net getWire]] ne [dict get $fixed $net]} {
+      error "trunks: the route changed the wire of [$net getName]"
+    }
+    write_wire [$net getWire] $paths
+  }
+  foreach net $moved {
+    if {[$net getWire] eq "NULL"} { error "trunks: [$net getName] has no wire after the route" }
+  }
+}
+
 write_db $results/6_3_trunks.odb
 puts "trunks: done"
