@@ -1201,11 +1201,17 @@ cells. The macro figures rest on the kit's abstract models and are estimates.
        bound for a tile whose every pair straddles a word. Release 1.2
        drew 89.1 mW on the workload, 38.2 mW of it in the line-cache
        macros (run power-1), and route-14, which reads by need, 65.0 mW
-       with 17.9 mW in those macros (run power-2).
-     - Liberty internal power
+       with 17.9 mW in those macros (run power-2). Sign-off weights each
+       macro access by the product of the enables' duties, although
+       A_MEN is A_REN or A_WEN, and so counts about half of the accesses.
+       Counted from the enables' joint states, release 1.2 drew 105.5 mW
+       and route-14 84.1 mW (run power-3).
+     - Liberty internal power, with each access counted once
    * - Current a rail
      - 100 mW at 1.2 V is 83 mA, taken as 85 mA, and 105 mA at 1.25 times.
-       Six taps of 14 to 20 mA each, sized for 22 mA.
+       Six taps of 14 to 20 mA each, sized for 22 mA. Release 1.2's
+       four reads a sample, at 105.5 mW with every access counted, take
+       the taps to 12.9 to 21.8 mA (run power-3).
      - Tap estimate above
    * - Clock trunk
      - Twice minimum width on Metal2 to Metal5 is 0.40 um, so 60% of
