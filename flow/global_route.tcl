@@ -32,8 +32,24 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Timing repair ran with both corners after the tree. It is not repeated here, because each
-# round at this size reruns the router's incremental passes for long minutes.
+# Timing repair on the global route's parasitics, before the detailed route
+# Route-14 left the tree stage at +0.07 ns setup on placement estimates and read -1.08 ns here
+# (-1.29 ns on the detailed route's extraction), so every miss went to the routed repair rounds,
+# whose new buffers are sized before their nets are routed and lose part of the gain once routed.
+# Repair here sees the global route's wires, and the router replaces the guides of the changed nets.
+# Margins as in the routed rounds.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.21 -repair_tns 100
+repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+puts "global_route: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # Antenna diodes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
