@@ -438,6 +438,16 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - n/a
      - 1.033 cells
      - 63,282 placed
+   * - route-15
+     - dbe48c3
+     - GDS and make signoff, clean clone (SIGNOFF FAIL: electrical, one
+       macro pin, and record; mutants open); release 1.3's build
+     - +0.199 (sign-off)
+     - 0
+     - +0.060 (sign-off, fast)
+     - 0, then 0 router violations
+     - 1.039 cells
+     - 63,575 placed
    * - power-3
      - e44bfbb
      - macro clock energy with the enables' joint states, release 1.2 and
@@ -457,7 +467,7 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``release-1.1.rst`` (with route-12 and signoff-11), ``monitor-1.rst``,
 ``mutants-4.rst``, ``release-1.2.rst`` (with route-13 and signoff-12),
 ``power-1.rst``, ``timing-1.rst``, ``route-14.rst`` (with its trials of a
-third repair round), ``power-2.rst`` and ``power-3.rst``.
+third repair round), ``power-2.rst``, ``power-3.rst`` and ``route-15.rst``.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is
 written by ``signoff run signoff/ellesmere_rect.toml --record`` (run
