@@ -996,6 +996,15 @@ than the derated current limit in its Metal1 (route-3). A sink that the tree
 builder hangs on a net that also feeds tree buffers gets a buffer of its own
 beside it, so that its clock pin does not see the slew of a long branch.
 
+After the global route the flow repairs slew, capacitance, setup and hold
+on the global route's parasitics at both corners, with the margins of the
+routed rounds below, and the router replaces the guides of the changed
+nets. Without it the tree stage's +0.07 ns on placement estimates became
+-1.08 ns at the global route and -1.29 ns on the detailed route (route-14),
+and every routed round's own routes took back part of its gain. With it the
+detailed route starts at -0.49 ns with 6.6 ns of TNS instead of -1.30 ns
+and 91.7 ns (run route-15).
+
 After detailed routing the flow extracts the routed wires, repairs slew,
 capacitance, setup and hold at the slow and fast corners together, and
 routes the changed nets again. The extraction uses the technology LEF's cut
@@ -1007,8 +1016,11 @@ The repair runs twice, each round from a fresh extraction of the routed
 block, because a round sizes the buffers that it adds for routes that it has
 not yet made: on route-8 a sg13g2_buf_1 that the first round had added drove
 169 fF once routed, and sign-off read setup at -0.116 ns behind it. The
-second round took that to -0.063 ns at one endpoint (trial route-9). It then repairs antennas on the detailed
-route and checks that every pin of every routed net joins its wire.
+second round took that to -0.063 ns at one endpoint (trial route-9). Each
+round then repairs antennas on the detailed route and checks that every pin
+of every routed net joins its wire. The margins are the release's slack
+targets and a little more (setup 0.21 ns, hold 0.06 ns), since the flow's
+timing agrees with sign-off's (run timing-1).
 
 The endpoint that the repair rounds leave is a bilinear unit's
 ``select_across`` register, whose data comes from a line-cache channel's
@@ -1019,17 +1031,20 @@ registers a later clock: from a fresh extraction, it takes the registers
 whose data path still misses setup, leaves out any register whose data
 input has a path from an input port or whose output has a path to an
 output port (sign-off holds those near the mean clock arrival), and puts sg13g2_buf_1 cells one at a time in front of each
-register's clock pin, up to four, until its data path has 0.1 ns of setup
+register's clock pin, up to four, until its data path has 0.21 ns of setup
 slack. A buffer is taken out again if the register's outgoing paths would
-keep less than 0.1 ns of setup slack, or its data and scan inputs less than
-0.05 ns of hold, at either corner under the flow's constraints (scan enable
-and test mode free). The new buffers join their register's fence and are
+keep less than 0.21 ns of setup slack, or its data and scan inputs less than
+0.06 ns of hold, at either corner under the flow's constraints (scan enable
+free, test mode static). The stage times its new buffers' nets without
+wires, so a third round after it repairs hold alone on the routed result. The new buffers join their register's fence and are
 legalized, and the changed nets are routed as in a repair round, with the
 open check and antenna repair after them. In shift mode every scan flop is
 a register on a port path (through ``scan_en``), held within 1.2 ns of the
 mean arrival; four buffers at most keep a skewed register inside that
 window (0.62 ns on route-10). On route-10 the stage put 62 buffers ahead of
-25 registers, and sign-off read setup at +0.194 ns (signoff-10). Every
+25 registers, and sign-off read setup at +0.194 ns (signoff-10). On route-15
+it put 15 buffers ahead of 13 registers, and sign-off read +0.199 ns
+(signoff-13). Every
 incremental route starts with the clock trunks unrouted, because over their
 existing wires the router left the trunks open (runs route-3 and route-4).
 A net that is still left open is routed again from its guides, and the
@@ -1042,9 +1057,13 @@ narrows every wire of such a net to the layer's default width, and the
 installed OpenROAD has no setting that stops it. A stage after the repair
 (``flow/trunks.tcl``) therefore widens each narrowed path to the rule's width
 on its own centre line, where no shape of another net on the layer is closer
-than the LEF's spacing table allows at that width. A path that fails the test
-stays narrow, the stage names the shape in the way in
-``reports/6_3_trunks.txt``, and the trunk check then fails. The stage changes
+than the LEF's spacing table allows at that width. Where only routed signal
+wires stand in the way, the stage widens the path, takes those nets' wires
+off and routes them again, with every trunk wire fixed and covered by an
+obstruction of its own size, because the router reads a fixed wire at the
+layer's default width. It stops if the route changed a trunk wire. A path
+blocked by anything else stays narrow, the stage names the shape in the way
+in ``reports/6_3_trunks.txt``, and the trunk check then fails. The stage changes
 no connection and must follow the last route, because every incremental
 route takes the trunk wires off and brings the tapers back. Run trunks-1
 records the three structures that were tried.
