@@ -12,11 +12,9 @@ the interface specification, and the design, floorplan and budgets in the
 design specification.
 
 Figures below name the run that made them, as recorded in the run records.
-route-13 (release 1.2) is the latest complete build and signoff-12 its
-recorded sign-off run. Its layout is route-10's byte for byte, and its
-sign-off figures equal signoff-10's but for the mutants and the RTL
-simulation time, so the figures below that name route-10 and signoff-10
-hold for release 1.2 as well.
+route-15 (release 1.3) is the latest complete build and signoff-13 its
+recorded sign-off run. Figures that name an earlier run were not measured
+again on route-15.
 
 Pins
 ----
@@ -102,42 +100,43 @@ You must keep the skew within these limits at each corner:
 ========= ============================== ==============================
 Corner    ``s_axil_aclk`` late, at most  ``s_axil_aclk`` early, at most
 ========= ============================== ==============================
-Slow      0.382 ns                       0.374 ns
-Typical   0.229 ns                       0.217 ns
-Fast      0.138 ns                       0.133 ns
+Slow      0.434 ns                       0.443 ns
+Typical   0.261 ns                       0.251 ns
+Fast      0.150 ns                       0.144 ns
 ========= ============================== ==============================
 
 Both limits are set by hold. The late one comes from ``scan_in[13]`` into
 the first flop of scan chain 13, which runs on ``s_axil_aclk`` while the scan
 ports are timed against ``clk``. Counting the functional registers alone
-(``u_tile_control.start_acknowledge`` to ``u_registers.start_request``), the
-late limits are 0.565, 0.337 and 0.195 ns. The early one comes from
-``u_registers.next_pose[64]`` to ``u_tile_control.pose[232]``. The setup
-slacks between the domains are 1.398 ns or more and do not bind. The limits
-are the worst slacks over all four modes, rounded down to the picosecond,
-with sign-off's 5% derates and clock uncertainty (50 ps hold, 250 ps setup)
-left in place, so the uncertainty stays in reserve. They assume each clock
-pin is driven as in sign-off (``sg13g2_buf_2``).
+(``u_tile_control.state_q[0]`` to ``u_registers.owned_q``), the late limits
+are 0.737, 0.448 and 0.268 ns. The early one comes from
+``u_registers.next_pose[198]`` to ``u_tile_control.pose[78]`` (``next_pose[183]``
+to ``pose[111]`` at fast). The setup slacks between the domains are 1.448 ns
+or more and do not bind. The limits are the worst slacks over all four
+modes, rounded down to the picosecond, with sign-off's 5% derates and clock
+uncertainty (50 ps hold, 250 ps setup) left in place, so the uncertainty
+stays in reserve. They assume each clock pin is driven as in sign-off
+(``sg13g2_buf_2``).
 
 The chip's own timing cannot check this skew, because the Liberty views hold
 only the port arcs. ``make clock-skew`` (``scripts/clock_skew.sh``) reruns
 each of sign-off's timing sessions with reports of the paths between the two
 clocks in place of its own, checks that each session still gives sign-off's
 worst slacks, and prints the table. The figures above come from it on
-route-11's sign-off results (commit c72f294), and ``make signoff`` of
-route-12 and of route-13 gave the same table.
+route-15's sign-off results (release 1.3). Release 1.2's layout gave 0.382,
+0.229 and 0.138 ns late and 0.374, 0.217 and 0.133 ns early.
 
 The clock arrives at the registers inside the block after the following
-mean delays from its pin, taken over the registers on port paths (route-10,
-signoff-10). The spread of those registers' arrival about that mean is given
-for the slow corner.
+mean delays from its pin, taken over the registers on port paths
+(signoff-13). The spread of those registers' arrival about that mean is
+given for the slow corner.
 
 ================= ======== ======== ======== =========================
 Clock             Slow     Typical  Fast     Port registers, slow
 ================= ======== ======== ======== =========================
-``clk``           2.87 ns  1.79 ns  1.19 ns  0.16 ns (462 registers)
-``s_axil_aclk``   2.88 ns  1.79 ns  1.18 ns  0.07 ns (92 registers)
-``tck``           0.86 ns  0.52 ns  0.33 ns  0.01 ns (10 registers)
+``clk``           2.78 ns  1.72 ns  1.13 ns  0.21 ns (462 registers)
+``s_axil_aclk``   2.73 ns  1.68 ns  1.10 ns  0.10 ns (92 registers)
+``tck``           0.91 ns  0.55 ns  0.35 ns  0.01 ns (10 registers)
 ================= ======== ======== ======== =========================
 
 Resets
@@ -279,64 +278,79 @@ where W and H are the die's width and height. On this outline the VDD taps
 are at y = 733.131 um and the VSS taps at y = 896.049 um, in the block's
 coordinates.
 
-The block draws 89.1 mW at typical over the peak workload (route-10,
-signoff-10). At 1.25 times that, each rail carries 92.8 mA, which the taps
-share as follows (route-10, signoff-10):
+The block draws 64.9 mW at typical over the peak workload by sign-off's
+power check (signoff-13). That check weights each macro access by the
+product of the enables' duties, although A_MEN is A_REN or A_WEN, and so
+counts about half of the line cache's reads and writes. With every access
+counted the block draws 84.1 mW (``make macro-power`` on route-15, the
+method of run power-3). Size the chip's supply for that figure.
 
-===== ============ ========== ============ ==========
-Tap   VDD x (um)   VDD (mA)   VSS x (um)   VSS (mA)
-===== ============ ========== ============ ==========
-1     222.08       17.31      210.08       17.41
-2     672.08       17.61      660.08       18.07
-3     1122.08      12.63      1110.08      12.66
-4     1482.08      12.86      1560.08      11.87
-5     1932.08      16.24      1920.08      16.63
-6     2382.08      16.13      2370.08      16.12
-===== ============ ========== ============ ==========
+A tile whose every bilinear pair straddles a word reads four line-cache
+banks a sample, as every tile did in release 1.2, where the workload drew
+105.5 mW with every access counted (run power-3, on route-13). Release
+1.2's layout at that power is the bound for such a tile.
 
-The straps and via arrays at each tap are sized for 22 mA. Size the chip's
-TopVia2 array at each tap for the same 22 mA. The technology LEF allows
-10 mA a TopVia2 cut, or 6 mA under the 60% derate, so each tap needs at
-least four cuts. Three cuts of 0.9 um at the 1.06 um spacing (TV2.b) fit
-across a 6 um strap inside its 0.5 um enclosure (TV2.c), so two rows of
-three are enough.
+At 1.25 times each of these, the taps carry the following currents:
+
+===== ========== ========== ========== ========== ========== ==========
+Tap   VDD x (um) VDD (mA)   VDD bound  VSS x (um) VSS (mA)   VSS bound
+                            (mA)                             (mA)
+===== ========== ========== ========== ========== ========== ==========
+1     222.08     16.24      21.12      210.08     16.31      21.27
+2     672.08     16.37      21.35      660.08     16.96      21.84
+3     1122.08    12.18      13.60      1110.08    11.96      13.62
+4     1482.08    12.21      13.86      1560.08    11.38      12.87
+5     1932.08    15.38      20.02      1920.08    15.71      20.40
+6     2382.08    15.18      19.96      2370.08    15.23      19.92
+===== ========== ========== ========== ========== ========== ==========
+
+The first column of each rail is route-15 at 84.1 mW and the second the
+four-read bound. By sign-off's own figure, route-15's taps carry 10.25 to
+12.57 mA (signoff-13 with the supply EM check).
+
+The straps and via arrays at each tap are sized for 22 mA, which the bound
+reaches within 0.2 mA at VSS tap 2. Size the chip's TopVia2 array at each
+tap for the same 22 mA. The technology LEF allows 10 mA a TopVia2 cut, or
+6 mA under the 60% derate, so each tap needs at least four cuts. Three cuts
+of 0.9 um at the 1.06 um spacing (TV2.b) fit across a 6 um strap inside its
+0.5 um enclosure (TV2.c), so two rows of three are enough.
 
 The block's IR analysis takes the taps as ideal sources at the workload's
 power. Static drop is linear in current, so the 2% limit at 1.25 times the
-workload is 1.6% at the workload itself. The block reaches 0.32% on VDD
-(3.78 mV) and 0.36% on VSS (4.26 mV) (route-10, signoff-10). The drop of the
-chip grid up to the taps adds to these. If the chip holds the sum to the
-same limit, its grid may take up to 1.28% on VDD and 1.24% on VSS at the
-workload's power.
+workload is 1.6% at the workload itself. The block reaches 0.25% on VDD
+and 0.31% on VSS by sign-off's figure (signoff-13), 0.35% on the worse rail
+with every access counted, and 0.43% at the four-read bound. The drop of
+the chip grid up to the taps adds to these. If the chip holds the sum to
+the same limit, its grid may take up to 1.17% at the workload's power.
 
 Every strap, rail segment and via is held to 60% of the technology LEF's DC
 limit at 1.25 times the workload's currents. The worst item of each layer
-reaches the following share of that derated limit (route-10, signoff-10).
-What remains below 100% is the margin.
+reaches the following share of that derated limit on route-15 with every
+macro access counted. What remains below 100% is the margin.
 
 ============ ========== ==========
 Layer        VDD        VSS
 ============ ========== ==========
-Metal1       80.9%      60.2%
-Via1 to Via4 8.3%       7.7%
-Metal2       7.8%       3.5%
-Metal3       1.2%       0.6%
-Metal4       23.7%      48.0%
-Metal5       28.7%      33.1%
-TopVia1      19.8%      18.4%
-TopMetal1    16.7%      16.3%
+Metal1       68.6%      56.9%
+Via1 to Via4 7.4%       7.3%
+Metal2       6.1%       4.4%
+Metal3       1.2%       0.7%
+Metal4       22.5%      45.0%
+Metal5       26.9%      31.3%
+TopVia1      18.7%      17.7%
+TopMetal1    15.6%      15.3%
 ============ ========== ==========
 
-Metal1 is read at the rail's width, as the design specification explains
-(Power grid). Its worst segment is the VDD rail beside tap 2's strap, where
-the tap's current spreads sideways to the next strap.
+At the four-read bound Metal1 reaches 89.4% on VDD and 66.3% on VSS, and
+Metal4 on VSS 59.1% (run power-3). Metal1 is read at the rail's width, as
+the design specification explains (Power grid).
 
 TopMetal2
 ---------
 
 TopMetal2 belongs to the chip grid, whose lines run over the block. The
-block draws nothing on TopMetal2, and route-10's GDS has no TopMetal2 or
-TopVia2 shape (the hand-off GDS check, route-10). Its abstract has obstructions on Metal1 to TopMetal1 and none
+block draws nothing on TopMetal2, and route-15's GDS has no TopMetal2 or
+TopVia2 shape (the hand-off GDS check, route-15). Its abstract has obstructions on Metal1 to TopMetal1 and none
 on TopMetal2.
 Every TopMetal2 rule of the kit is therefore met or missed by the chip's own
 lines over the block. This includes TM2.bR, which keeps 5 um between
@@ -361,10 +375,10 @@ three cycles of their clocks.
 
 The flow writes the chain list with one line a chain, which gives the
 chain's index, its clock, its length and its first and last flop.
-There are 13 chains of 534 or 535 flops on ``clk`` and one of 503 flops on
-``s_axil_aclk`` (route-10). A load therefore takes 535 shift cycles. The
+There are 13 chains of 535 or 536 flops on ``clk`` and one of 503 flops on
+``s_axil_aclk`` (route-15). A load therefore takes 536 shift cycles. The
 project's scan shift simulation passes through all 14 chains on the final
-netlist (route-10, signoff-10).
+netlist (route-15).
 
 Memory BIST
 -----------
@@ -493,7 +507,8 @@ Netlists     Equal to the netlists that sign-off read, whose items equiv,
 
 The LEF, GDS and netlist checks and the Liberty check at all three corners
 pass on route-7 (signoff-7), route-8 (signoff-8), route-10 (signoff-10),
-route-12 (signoff-11) and route-13 (signoff-12). The netlists instantiate the kit's
+route-12 (signoff-11), route-13 (signoff-12) and route-15 (release 1.3).
+The netlists instantiate the kit's
 RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist and
 RM_IHPSG13_1P_256x32_c2_bm_bist, whose views you take from the PDK. The
 block's LVS and DRC treat the macros as black boxes (signoff-10). Use the
@@ -504,9 +519,9 @@ tool.
 Open items
 ----------
 
-The block is signed off at release 1.2 (run release-1.2), and the sign-off
-configuration has no pending row. The items below are open outside
-sign-off, with their figures.
+The block is signed off at release 1.2 (run release-1.2). Release 1.3 is
+not signed off, and its sign-off configuration lists three open items in
+``signoff/pending``. These and the items open outside sign-off are below.
 
 .. list-table::
    :header-rows: 1
@@ -515,10 +530,24 @@ sign-off, with their figures.
    * - Item
      - Figure
      - Run
+   * - Macro output load
+     - The height-stage macro's A_DOUT[10] carries 64.72 fF at slow
+       against its Liberty's 64 fF. Its slew and the timing through it
+       pass.
+     - signoff-13
+   * - Power estimate
+     - Sign-off's power counts each macro access by the product of the
+       enables' duties. The figures above with every access counted come
+       from the project's own estimate.
+     - power-3, route-15
+   * - Mutants
+     - 25 of 30 against 26; two survivors change only which cycles clock a
+       capture register, which costs power and shows at no port
+     - signoff-13
    * - Density and fill
      - The kit's density rules were not run, and the block has no metal
-       fill. The extra decks, latch-up among them, read the block once
-       outside sign-off with no marker.
+       fill. The extra decks, latch-up among them, read route-11's layout
+       once outside sign-off with no marker, and were not run on route-15.
      - decks-1
    * - Memory BIST background
      - The checkerboard gives equal values to cells in adjacent rows and
@@ -526,9 +555,11 @@ sign-off, with their figures.
        (design specification, Test)
      - None
 
-Setup passes at +0.194 ns at slow and hold at +0.048 ns at fast in every
-mode (signoff-10). The flow gives 25 registers inside the block a later
-clock than the tree's (useful skew, design specification, Floorplan); none
-of them has a data path from an input port or a path to an output port, and in shift mode, where
-every scan flop counts as a port register through ``scan_en``, the latest of
-them arrives 0.62 ns after the mean, inside sign-off's 1.2 ns window.
+Setup passes at +0.199 ns at slow and hold at +0.060 ns at fast in every
+mode (signoff-13). The flow gives 13 registers inside the block a later
+clock than the tree's (useful skew, design specification, Floorplan). The
+stage leaves every register on a port path alone, so none of them has a
+data path from an input port or to an output port. In shift mode, where
+every scan flop counts as a port register through ``scan_en``, every
+``clk`` register arrives within 0.43 ns of the mean at slow, inside
+sign-off's 1.2 ns window.
