@@ -448,6 +448,26 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - 0, then 0 router violations
      - 1.039 cells
      - 63,575 placed
+   * - signoff-13
+     - a31da3a
+     - whole sign-off of route-15, recorded (SIGNOFF OPEN: mutants,
+       electrical)
+     - +0.199
+     - 0
+     - +0.060
+     - 0 router violations
+     - 4.25 die
+     - n/a
+   * - release-1.3
+     - 55edfc8
+     - make signoff (route-15), --record (signoff-13) and --release runs
+       (SIGNOFF FAIL: mutants, electrical)
+     - +0.199
+     - 0
+     - +0.060
+     - 0 router violations
+     - 1.039 cells
+     - 63,575 placed
    * - power-3
      - e44bfbb
      - macro clock energy with the enables' joint states, release 1.2 and
@@ -467,9 +487,11 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``release-1.1.rst`` (with route-12 and signoff-11), ``monitor-1.rst``,
 ``mutants-4.rst``, ``release-1.2.rst`` (with route-13 and signoff-12),
 ``power-1.rst``, ``timing-1.rst``, ``route-14.rst`` (with its trials of a
-third repair round), ``power-2.rst``, ``power-3.rst`` and ``route-15.rst``.
+third repair round), ``power-2.rst``, ``power-3.rst``, ``route-15.rst`` and ``release-1.3.rst``
+(with signoff-13).
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is
 written by ``signoff run signoff/ellesmere_rect.toml --record`` (run
 signoff-10, on route-10, and again with the same values by signoff-11, on
-route-12, and by signoff-12, on route-13) and is not edited by hand.
+route-12, and by signoff-12, on route-13), then by signoff-13 on route-15
+with release 1.3's figures, and is not edited by hand.
