@@ -72,7 +72,7 @@ clock-trunks-broken: em-cases
 # Sign-off's power weights each clock-energy condition of a macro's Liberty by the product of its
 # enables' duties, but A_MEN is A_REN or A_WEN, so a read or write is under-read by A_MEN's duty.
 # The script gives each macro's clock energy both ways from the sign-off run's activity, and writes
-# a configuration that adds each master's largest difference to its instances; the power and IR
+# a configuration that adds each master's largest difference to its instances. The power and IR
 # checks then run with it (folder build/signoff/macro_power), and the supply EM check reads them.
 macro-power:
 	@mkdir -p $(EM_DIR)

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-# Macro clock energy with the enables' joint states, against the product of their duties
-#
-# The macros' Liberty gives the energy of a rising A_CLK under conditions on A_MEN, A_WEN and
-# A_REN (68.9 pJ for a read of the 512x64 macro at typical). A power analysis that knows each
-# pin's duty but not the pins' joint states weights each condition by the product of the duties,
-# as if the pins were independent. In this design A_MEN is A_REN or A_WEN (the wrappers drive it
-# so outside BIST), so a read has A_MEN high by construction and the product under-reads it by the
-# factor of A_MEN's duty. This script reads the duties of sign-off's workload activity and gives,
-# for each macro, the clock energy both ways and the difference in mW, from which the macros'
-# share of the block's power and of its supply currents can be corrected.
+# Macro clock energy with the enables' joint states
 import argparse
 import re
 import sys
@@ -134,6 +125,9 @@ def evaluate(expression, state):
     return 1 if value else 0
 
 
+# A timer that knows each pin's duty but not the pins' joint states weights each condition by the
+# product of the duties. The wrappers drive A_MEN as A_REN or A_WEN outside BIST, so that product
+# counts a read or a write at A_MEN's duty, about half on the workload.
 def independent(expression, duty):
     """Probability of a condition with each pin independent of the others (product of duties)."""
     # Sum over the eight states, each weighted by the product of its pins' duties
