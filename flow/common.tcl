@@ -17,6 +17,14 @@ set cell_liberty $platform/lib
 
 set_thread_count $::env(THREADS)
 
+# Repair margins, in ns
+# The release's slack targets (0.193 and 0.047 ns) and a little more, because the flow's timing
+# agrees with sign-off's and no longer hides a margin of its own. Stages after the tree take 0.01 ns
+# more setup for the routes of their new cells.
+set tree_setup_margin 0.20
+set setup_margin 0.21
+set hold_margin 0.06
+
 proc read_libraries {corner} {
   global kit cell_liberty macro_masters
   set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]

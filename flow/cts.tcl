@@ -441,10 +441,8 @@ report_worst_slack -min
 report_tns
 
 # Repair setup and hold at both corners
-# The margins are the release's slack targets (0.193 and 0.047 ns) and a little more, because the
-# flow's timing now agrees with sign-off's and no longer hides a margin of its own.
-repair_timing -setup -setup_margin 0.20 -repair_tns 100
-repair_timing -hold -hold_margin 0.06 -max_buffer_percent 20
+repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 puts "cts: [join_fences $block] new cells joined their fences"
 detailed_placement
 check_placement -verbose

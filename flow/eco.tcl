@@ -54,15 +54,14 @@ proc net_pins {block} {
 set before [net_pins $block]
 
 # Repair slew, capacitance and fanout, then setup and hold
-# Margins as after the tree, with 0.01 ns more setup for the routes of the new cells. The third round
-# repairs hold only: with setup as well, on route-14's routes it resized cells whose nets, routed
+# The third round repairs hold only: with setup as well, on route-14's routes it resized cells whose nets, routed
 # again, took the line-cache select path from +0.115 to +0.036 ns.
 global_route -start_incremental
 if {$round < 3} {
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.21 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
-repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 

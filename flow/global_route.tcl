@@ -37,11 +37,10 @@ report_tns
 # (-1.29 ns on the detailed route's extraction), so every miss went to the routed repair rounds,
 # whose new buffers are sized before their nets are routed and lose part of the gain once routed.
 # Repair here sees the global route's wires, and the router replaces the guides of the changed nets.
-# Margins as in the routed rounds.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.21 -repair_tns 100
-repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt

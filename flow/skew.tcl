@@ -26,9 +26,8 @@ foreach corner {slow fast} {
 }
 
 # Margins, in ns
-set setup_target 0.21
-set out_margin 0.21
-set hold_margin 0.06
+set setup_target $setup_margin
+set out_margin $setup_margin
 set chain_limit 4
 set register_limit 32
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
