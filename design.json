@@ -5,6 +5,7 @@
     "rtl/ellesmere_rect.sv",
     "rtl/rect_back_end.sv",
     "rtl/rect_bilinear.sv",
+    "rtl/rect_capture_check.sv",
     "rtl/rect_clock_gate.sv",
     "rtl/rect_divider.sv",
     "rtl/rect_edge_walker.sv",

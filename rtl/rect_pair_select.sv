@@ -48,6 +48,21 @@ module rect_pair_select (
     .gated_clk(odd_clock)
   );
 
+  // Check that each capture clock pulses exactly in the cycle after its bank's read
+  rect_capture_check u_even_check (
+    .clk(clk),
+    .scan_en(scan_en),
+    .read(even_read),
+    .gated_clk(even_clock)
+  );
+
+  rect_capture_check u_odd_check (
+    .clk(clk),
+    .scan_en(scan_en),
+    .read(odd_read),
+    .gated_clk(odd_clock)
+  );
+
   always_ff @(posedge even_clock) begin
     even_capture <= even_word;
   end
