@@ -25,6 +25,12 @@ set tree_setup_margin 0.20
 set setup_margin 0.21
 set hold_margin 0.06
 
+# Slew and capacitance margin of the routed rounds, in percent
+set electrical_margin 10
+
+# Cells that repair must not use
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
 proc read_libraries {corner} {
   global kit cell_liberty macro_masters
   set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
@@ -101,12 +107,12 @@ proc unit_of {units name} {
 
 # Timing views and estimates for a placed stage
 proc open_stage {odb} {
-  global platform
+  global platform dont_use_cells
   read_db $odb
   read_libraries slow
   read_flow_sdc
   source $platform/setRC.tcl
-  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+  set_dont_use $dont_use_cells
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
 
@@ -117,7 +123,7 @@ proc open_stage {odb} {
 # picks the register nearest the mean clock arrival from the timing it finds, and without wires it
 # picked one that cut 0.084 ns from every clk input budget against sign-off's pick.
 proc open_stage_corners {odb tree_built {spef_base ""}} {
-  global kit cell_liberty macro_masters platform
+  global kit cell_liberty macro_masters platform dont_use_cells
   read_db $odb
   define_corners slow fast
   foreach corner {slow fast} {
@@ -139,7 +145,7 @@ proc open_stage_corners {odb tree_built {spef_base ""}} {
   set ::clock_tree_built $tree_built
   read_flow_sdc
   source $platform/setRC.tcl
-  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+  set_dont_use $dont_use_cells
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
 

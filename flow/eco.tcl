@@ -5,6 +5,7 @@
 
 source $::env(FLOW_SRC)/common.tcl
 source $::env(FLOW_SRC)/route_procs.tcl
+source $::env(FLOW_SRC)/electrical.tcl
 
 # Round of the repair: its input, the prefix of its files and the input's router report
 # The first round reads the detailed route and the second the first round's result, because a
@@ -58,7 +59,10 @@ set before [net_pins $block]
 # again, took the line-cache select path from +0.115 to +0.036 ns.
 global_route -start_incremental
 if {$round < 3} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+}
+mend_limits $block [expr {$electrical_margin / 100.0}] $dont_use_cells
+if {$round < 3} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10

@@ -150,7 +150,7 @@ $(RESULTS)/6_2_detail_route.odb: $(STAMPS)/detail_route.inputs
 # check lists them, reopen.tcl routes them again from their guides, and the check must then pass.
 CHECK_OPENS := openroad -python -exit -no_init $(FLOW_ROOT)/scripts/check_opens.py
 $(STAMPS)/eco.inputs: $(RESULTS)/6_2_detail_route.odb FORCE
-	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_2_detail_route.odb $(FLOW_SRC)/eco.tcl $(FLOW_SRC)/extract.tcl \
+	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_2_detail_route.odb $(FLOW_SRC)/eco.tcl $(FLOW_SRC)/electrical.tcl $(FLOW_SRC)/extract.tcl \
 	  $(FLOW_SRC)/parasitics.tcl $(FLOW_SRC)/reopen.tcl $(FLOW_SRC)/route_procs.tcl $(FLOW_ROOT)/scripts/check_opens.py $(COMMON)
 
 # One round: extract the input, repair and route (stage $(3)), list the open nets and route them
@@ -168,7 +168,7 @@ $(RESULTS)/6_3_eco.odb: $(STAMPS)/eco.inputs
 	$(call repair_round,6_2_detail_route.odb,6_3_eco,eco)
 
 # Second repair round, from the first round's routes
-ECO2_INPUTS := $(FLOW_SRC)/eco2.tcl $(FLOW_SRC)/eco.tcl $(FLOW_SRC)/extract.tcl \
+ECO2_INPUTS := $(FLOW_SRC)/eco2.tcl $(FLOW_SRC)/eco.tcl $(FLOW_SRC)/electrical.tcl $(FLOW_SRC)/extract.tcl \
   $(FLOW_SRC)/parasitics.tcl $(FLOW_SRC)/reopen.tcl $(FLOW_SRC)/route_procs.tcl $(FLOW_ROOT)/scripts/check_opens.py $(COMMON)
 $(STAMPS)/eco2.inputs: $(RESULTS)/6_3_eco.odb FORCE
 	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_3_eco.odb $(ECO2_INPUTS)

@@ -69,10 +69,10 @@ reason = "scan flops are swapped and stitched by the flow after synthesis"
 
 # Capture clock checker
 # The mutants are simulated from a netlist that Yosys reads without assertions, so the checker, which
-# holds an assertion and no design logic, is simulated as written.
+# passes the gated clock on and holds nothing but its assertion, is simulated as written.
 [[mutants.keep]]
 module = "rect_capture_check"
-reason = "assertion only: it checks that each line-cache capture clock pulses exactly in the cycle after its bank's read"
+reason = "a wire and an assertion: each line-cache capture clock must pulse exactly in the cycle after its bank's read"
 
 # Fixed port bits
 [[allow]]
