@@ -27,14 +27,14 @@ proc named_pin {name} {
   return $pin
 }
 
-# Driver pin of the net that a pin is on
+# Driver pin of the net that a pin is on, or nothing for a net that a port drives
 proc driver_pin {name} {
   set pin [named_pin $name]
   if {[get_property $pin direction] eq "output"} { return $pin }
   foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
     if {[get_property $other direction] eq "output"} { return $other }
   }
-  error "electrical: no driver for $name"
+  return ""
 }
 
 # Next drive strength of a cell's family, or nothing
@@ -71,7 +71,15 @@ proc mend_limits {block margin dont_use} {
       foreach row [limit_rows $kind 500] {
         lassign $row name limit value slack
         if {$slack >= $margin * $limit} continue
+        if {[[named_pin $name] is_top_level_port]} {
+          puts "electrical: port $name within the margin, left to its port buffer"
+          continue
+        }
         set pin [driver_pin $name]
+        if {$pin eq ""} {
+          puts "electrical: $name within the margin, on a net that a port drives"
+          continue
+        }
         if {[sta::is_clock $pin]} continue
         set driver [get_full_name $pin]
         if {$driver ni $drivers && $driver ni $mended} { lappend drivers $driver }
