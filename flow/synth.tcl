@@ -19,7 +19,7 @@ foreach macro $::env(MACROS) {
 set sources [lsort [glob $::env(RTL_DIR)/*.sv]]
 set package [lsearch -all -inline $sources */rect_pkg.sv]
 set sources [concat $package [lsearch -all -inline -not $sources */rect_pkg.sv]]
-read_slang --keep-hierarchy --top $top -D SYNTHESIS -G LANES=$::env(LANES) -G SCAN_CHAINS=$::env(SCAN_CHAINS) {*}$sources
+read_slang --keep-hierarchy --top $top -G LANES=$::env(LANES) -G SCAN_CHAINS=$::env(SCAN_CHAINS) {*}$sources
 hierarchy -check -top $top
 
 # Drop assertions, which have no cells

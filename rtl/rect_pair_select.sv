@@ -18,10 +18,8 @@ module rect_pair_select (
   logic odd_read_q;
   logic even_clock;
   logic odd_clock;
-`ifndef SYNTHESIS
   logic even_gated;
   logic odd_gated;
-`endif
   logic [63:0] even_capture;
   logic [63:0] odd_capture;
   logic [2:0] capture_byte;
@@ -38,31 +36,21 @@ module rect_pair_select (
     capture_word_parity <= read_word_parity;
   end
 
-  // Simulation puts a checker between each gate and its registers, and synthesis leaves it out
   rect_clock_gate u_even_gate (
     .clk(clk),
     .enable(even_read_q),
     .test_enable(scan_en),
-`ifdef SYNTHESIS
-    .gated_clk(even_clock)
-`else
     .gated_clk(even_gated)
-`endif
   );
 
   rect_clock_gate u_odd_gate (
     .clk(clk),
     .enable(odd_read_q),
     .test_enable(scan_en),
-`ifdef SYNTHESIS
-    .gated_clk(odd_clock)
-`else
     .gated_clk(odd_gated)
-`endif
   );
 
   // Check that each capture clock pulses exactly in the cycle after its bank's read
-`ifndef SYNTHESIS
   rect_capture_check u_even_check (
     .clk(clk),
     .scan_en(scan_en),
@@ -78,7 +66,6 @@ module rect_pair_select (
     .gated_clk(odd_gated),
     .capture_clk(odd_clock)
   );
-`endif
 
   always_ff @(posedge even_clock) begin
     even_capture <= even_word;
