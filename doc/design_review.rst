@@ -288,8 +288,14 @@ result and the run record that holds it.
        and the capture registers of a bank are clocked only after its read
      - RTL assertion in every bench run that each macro's read enable
        equals its lane's need. Reading all four banks or never the
-       straddled word makes it fail in run workload and others
-     - passes (make bench at the change, bench_cycles unchanged at 13,071)
+       straddled word makes it fail in run workload and others. A capture
+       clock checker beside each gate, in the bench and in the mutants'
+       simulations, requires a gated clock pulse in the cycle after each
+       read of the bank and in no other cycle outside scan shift. A gate
+       enable stuck at 1 at its register or at the gate cell's pin
+       (mutants 20 and 23) makes it fail in run newframe
+     - passes (make bench at the change, bench_cycles unchanged at 13,071;
+       mutants 20 and 23 caught, run mutants-5)
    * - P2
      - The flow's constraints left test_mode free, so repair worked on paths
        from a static input that sign-off never times, since every mode holds

@@ -181,6 +181,20 @@ macros, so only 16 bits a row parity run from a channel to its lane in the
 spine. A bank's capture register is clocked through a clock gate only in
 the cycle after the bank was read, and otherwise keeps its word.
 
+A checker in simulation (``rect_capture_check``) sits between each of these
+clock gates and its capture registers and passes the gated clock on. Outside
+scan shift, it counts the gated clock's pulses against the bank's macro read
+enable (A_REN) of the cycle before, and a pulse without a read or a read
+without a pulse fails the run. It watches the gate's output, so a gate enable
+stuck at 1 shows even where the enable net itself is right, for example at
+the gate cell's pin. No port can show such a fault, because A_DOUT holds
+between reads and the register only takes the word it already holds, so the
+checker is what catches it. In synthesis the checker is a wire, because
+its counters drive nothing. Sign-off simulates its mutants from a netlist
+that Yosys reads without assertions, and keeps this module whole there,
+which is why the checker lies in the clock path rather than beside it: a
+module with no output would be removed from that netlist.
+
 One set of 16 row tags serves all copies, because a fill writes all the
 copies. A tag holds the resident row, a valid bit and an error bit for a row
 fetched with an error.
@@ -1021,6 +1035,22 @@ round then repairs antennas on the detailed route and checks that every pin
 of every routed net joins its wire. The margins are the release's slack
 targets and a little more (setup 0.21 ns, hold 0.06 ns), since the flow's
 timing agrees with sign-off's (run timing-1).
+
+Every routed round, the third as well, then mends each driver that is still
+within 10% of its capacitance or slew limit on the extracted loads
+(``flow/electrical.tcl``). repair_design counts such a driver from the
+extracted loads but places its buffers on a Steiner estimate of the net with
+the platform's wire values, and on route-15 it estimated the height-stage
+macro's A_DOUT[10] net at 45.1 fF against 59.2 fF extracted at slow, so it
+changed nothing and the pin reached sign-off at 64.72 fF against its 64 fF
+limit (run electrical-1). A standard cell takes the next drive strength of
+its family, and a macro pin or a cell of the strongest size gets a
+sg13g2_buf_4 beside it that takes over its loads. The step reads the limit
+report of the 500 pins nearest their limits, because the timer's violator
+list leaves out a pin within 1 fF of its capacitance limit. Clock nets, ports
+and nets that a port drives are left to the stages that size them. The slew
+limit is the flow's own 0.75 ns (constraints, flow mode), against the
+Liberty's 2.5 ns that sign-off applies.
 
 The endpoint that the repair rounds leave is a bilinear unit's
 ``select_across`` register, whose data comes from a line-cache channel's

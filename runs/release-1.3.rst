@@ -147,10 +147,64 @@ collar flops alone (106 against 50), and the tables count such a buffer to
 its unit, while the tree shared by units fell from 534 cells and 9.24 mW to
 347 cells and 6.36 mW.
 
-The hold-buffer count is the netlist's. The stage logs report 1,115 hold
-buffers inserted (944 at the tree, 5 at the global route, 161, 3 and 2 in
-the routed rounds), 408 fewer than the netlist holds; the difference was
-not traced.
+The combinational row is the same to the printed digit in both releases,
+and neither figure was copied. Sign-off's reports (``report.json`` of the
+release runs) give::
+
+   release 1.2, route-13:  "combinational_power_mw": 8.287277966683018
+   release 1.3, route-15:  "combinational_power_mw": 8.286580672587036
+
+so the change is -0.0007 mW. Route-14, a different build, read 8.2001 mW
+(run power-2).
+
+Hold buffers by stage
+---------------------
+
+The hold-buffer rows are the netlist's. The stage logs of route-15 report
+1,115 hold buffers (RSZ-0032), 408 fewer than the 1,523 of the final
+netlist, and all 408 were inserted by the hold repair of the global route
+stage, which logged 5. The table counts the instances named ``hold`` and a
+number in the database that each stage wrote to ``build/flow/results``.
+
+=================== ======================= ======== ============ =====
+Stage               Database                Logged   In database  New
+=================== ======================= ======== ============ =====
+Clock tree          5_cts.odb               944      944          944
+Global route        6_1_global_route.odb    5        1,357        413
+Detailed route      6_2_detail_route.odb             1,357        0
+Repair round one    6_3_eco.odb             161      1,518        161
+Repair round two    6_4_eco2.odb            3        1,521        3
+Useful skew         6_5_skew.odb                     1,521        0
+Repair round three  6_6_eco3.odb            2        1,523        2
+Trunks              6_3_trunks.odb                   1,523        0
+Final               6_final.odb                      1,523        0
+=================== ======================= ======== ============ =====
+
+The global route stage's new names run from hold9993 to hold10426 with 21
+gaps, and five names follow the last gap, which matches a repair that backs
+out 21 of its buffers (a buffer that raises its driver's slew by more than
+20% or takes the worst setup slack below the margin) and counts only the
+buffers kept after the last one it backed out. The upstream source of the
+hold repair sets its count to zero when it backs a buffer out, and the
+installed binary's source was not read. The stage's own figures agree with
+413: the area column of its hold table grows by 0.3% (0.7% for the clock
+tree's 944), and the detailed placement after the repair places 63,300
+cells against 62,845 after the clock tree stage, which is the 413 hold
+buffers with the stage's 18 and 24 repair buffers::
+
+   [INFO RSZ-0046] Found 663 endpoints with hold violations.
+       final |       0 |       5 |            0 |    +0.3% |   0.014 |   0.000 | u_front_end.u_height_stage.g_slot[0].data_q[33]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   Total cells:                   63300
+
+The names of the other stages' hold buffers have no gaps, so their logged
+counts are right. Release 1.2's build (route-13) has no gap either, and its
+logs and databases agree at 1,354, 358 and 11 (1,723 in all). Note that the
+repair checks ``-max_buffer_percent`` against the same count, so the limit
+does not hold once a buffer has been backed out. The global route stage
+allows 10% of about 63,000 instances, far above its 413. The log table
+below therefore undercounts the hold buffers by the global route's 408,
+and every other table takes them from the netlist.
 
 The README's targets against this run
 -------------------------------------
@@ -374,5 +428,5 @@ Not checked
 * The kit's extra DRC decks and its density rules were not run on route-15.
 * The joint-state power assumes A_MEN = A_REN | A_WEN, which the wrappers
   give outside BIST, and was not measured in BIST runs.
-* The difference between the hold buffers that the logs report and those in
-  the netlist was not traced.
+* The hold buffers that the repair backed out are known only from the gaps
+  in the instance names, because it logs nothing when it backs one out.

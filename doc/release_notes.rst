@@ -1,0 +1,287 @@
+Release notes
+=============
+
+A release of ellesmere_rect is one commit of main, built to GDS in a fresh
+clone with an empty build folder and judged by ``signoff run --release``.
+A release run counts no row of ``signoff/pending``, so every open item
+fails it, and the release is signed off only when the run gives SIGNOFF
+PASS. Release 1.2 is the signed-off release. The README (Current release)
+says what main holds after the latest release, and each release's run
+record (for example the Release 1.3 run record) gives its stage times,
+verdicts and figures in full.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 55edfc8. It recovers power and area against release
+1.2 without giving up its margins. It meets every release 1.3 target of the
+sign-off configuration, but it is not signed off.
+
+Changes
+~~~~~~~
+
+* The line cache is read by need. Each lane enables both row parities and,
+  of the word parities, only that of pixel x unless the pair straddles a
+  word (x mod 8 = 7), which is 2.25 reads a sample against four. An RTL
+  assertion checks every cycle that each macro's read enable equals its
+  lane's need (review row P1). A bank's capture registers are clocked only
+  after its read.
+* test_mode is static in the flow's constraints (a false path), with an RTL
+  assertion that it changes only while both inputs of each reset bypass
+  agree, and ``make reset-bypass`` (in CI) sees it fail on two illegal
+  changes (review row P2). scan_en into s_axil_aclk gets two s_axil_aclk
+  cycles in the flow, as clk already had three.
+* The flow reads the standard cells from the Liberty that sign-off reads,
+  and the routed stages read their parasitics before the SDC, so every func
+  endpoint of release 1.2's database agrees with sign-off within 0.001 ns
+  (run timing-1). The repair margins are the release's slack targets and a
+  little more.
+* Timing is repaired on the global route's parasitics before the detailed
+  route, which left the routed rounds far less to do (run route-15). A third
+  routed round after the skew stage mends hold only, and one reopening stage
+  serves every routed round.
+* Tie cells are shared by up to eight pins in 60 um squares, and the clock
+  tree's root buffer is sg13g2_buf_8.
+* The clock-trunk stage routes a blocking signal net again instead of
+  leaving a trunk piece tapered.
+* The sign-off configuration has the release 1.3 targets as goals, and
+  ``make macro-power`` estimates the macros' power with every access
+  counted.
+
+The testbench and the reference model are locked for this release, so the
+workload and every run are release 1.2's.
+
+Against release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+The power and area figures are sign-off's. The every-access row is ``make
+macro-power`` (run power-3).
+
+=================================== ============= =============
+Figure                              Release 1.2   Release 1.3
+=================================== ============= =============
+Power at typical, workload          89.06 mW      64.93 mW
+Power, every macro access counted   105.5 mW      84.1 mW
+Cell area                           1,103,297 um2 1,038,588 um2
+Setup, every mode and corner        +0.194 ns     +0.199 ns
+Hold, every mode and corner         +0.048 ns     +0.060 ns
+Tie cells                           8,698         1,363
+Useful-skew buffers (registers)     62 (25)       15 (13)
+MBIST collars, clock column         0.80 mW       1.83 mW
+Clock tree shared by units          9.24 mW       6.36 mW
+=================================== ============= =============
+
+The collars' clock column rose only because more leaf buffers of the tree
+now drive collar flops alone, and the tables count such a buffer to the
+collars. The Release 1.3 run record splits power and area by group, unit
+and kind.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 was built as route-15, a ``make gds`` in a fresh clone with an
+empty build folder (9,476 s at eight threads). The build began at commit
+860ebc2 and was brought forward during detailed routing to 98d1de8, whose
+only flow change is the trunk stage. ``make signoff`` then ran at dbe48c3
+(documents only), all in the same clone. The stamps follow file contents,
+and every stage before the trunk stage has the same inputs at the three
+commits.
+
+========================================= ===================================
+Run                                       Verdict
+========================================= ===================================
+``make signoff`` (route-15, dbe48c3)      SIGNOFF FAIL, 28 checks passed,
+                                          failing on the one macro pin's load
+                                          and on the record, with the mutants
+                                          open
+Own checks, bad inputs, hand-off views    pass
+and clock-skew table of ``make signoff``
+``signoff run --record`` (signoff-13,     SIGNOFF OPEN, 28 passed, open:
+a31da3a)                                  mutants, electrical
+``signoff run --release`` (release-1.3,   SIGNOFF FAIL, 29 passed, failed:
+55edfc8)                                  mutants, electrical
+========================================= ===================================
+
+The record check fails in ``make signoff``, as it must before
+``--record``. The release run fails where the recorded run is open, since
+a release counts no pending row.
+
+Verdict
+~~~~~~~
+
+Release 1.3 is not signed off, because the mutants item and the macro pin's
+load fail its release run, and sign-off's macro power estimate stays open.
+
+Known open items
+~~~~~~~~~~~~~~~~
+
+* Mutants: 25 of 30 against 26. Survivors 20 and 23 only cost power, and
+  the locked testbench cannot reach them.
+* Electrical: one macro output pin (the height-stage macro's A_DOUT[10]) is
+  0.72 fF over its capacitance limit at slow, in four modes. Where the
+  flow's view and sign-off's part on this pin was not traced before the
+  release run.
+* Power estimate: sign-off counts each macro access by the product of the
+  enables' duties and so under-reads the macros by 19.1 mW. The project's
+  own estimate stands in (run power-3).
+* The kit's extra DRC decks and its density rules were not run on route-15.
+
+The mutants and electrical items and the macro power estimate were each
+listed in ``signoff/pending`` at this release.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 2334366, and the block is signed off at that commit
+(run release-1.2).
+
+Changes
+~~~~~~~
+
+Against release 1.1 the RTL, constraints and flow are unchanged, and the
+layout is the same byte for byte (route-13 against route-12, with the SPEF
+and GDS differing only in their dates). What changed is the memory BIST's
+verification:
+
+* the port monitor in the macro models, with its own bench in CI
+* the testbench's checks of the monitors' counts, and its reset in
+  mid-pass
+* four stimulus patches added to the faults check, nine in all
+* the mutants item, which now passes with 27 of 30 (against 26, control
+  draw 18 of 20), so the one pending row of release 1.1 is gone
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 was built as route-13, a ``make gds`` in a fresh clone of main
+at commit bb15eb1 with an empty build folder. The clone then came forward
+to 2334366, with no flow, RTL or constraint file changed in between, and
+``make signoff`` found every stage up to date.
+
+========================================= ===================================
+Run                                       Verdict
+========================================= ===================================
+``make signoff`` (route-13, 2334366)      SIGNOFF PASS, with its own checks,
+                                          hand-off checks and clock-skew
+                                          table passing
+``signoff run --record`` (signoff-12)     SIGNOFF PASS
+``signoff run --release`` (release-1.2)   SIGNOFF PASS, 31 passed
+========================================= ===================================
+
+Verdict
+~~~~~~~
+
+Release 1.2 is signed off. The README (Rebuilding a signed-off release)
+gives the commands that rebuild it.
+
+Known open items
+~~~~~~~~~~~~~~~~
+
+* Mutants 12, 16, 22, 93 and 110 survive. The item passes with them.
+* The release run leaves the kit's extra DRC decks out above 10,000 cells,
+  and the density rules were not run. Run decks-1 read the extra decks
+  outside sign-off on the same layout.
+* Sign-off's power of 89.06 mW counts each macro access by the product of
+  the enables' duties. With every access counted (run power-3) the block
+  draws 105.5 mW, and its four reads a sample take VSS tap 2 to 21.8 mA
+  against the 22 mA that the taps are sized for.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit c215bd6. It is not signed off.
+
+Changes
+~~~~~~~
+
+Against release 1.0 the RTL, constraints and flow are unchanged, and the
+layout is the same byte for byte (route-12 against route-11, with the SPEF
+and GDS differing only in their dates). What changed is the memory test's
+verification:
+
+* the fault list and the macros' array arrangement in the design
+  specification
+* the project's fault-injecting models of the three macros, with their
+  lockstep bench in CI
+* run faults and the five planted BIST defects in the sign-off
+  configuration
+* the mutants item run again, with its pending row brought up to date
+* the allowed skew between the core clock pins in the integration notes
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 was built as route-12, a ``make gds`` in a fresh clone of main
+at commit 47a0553. The clone then came forward to c215bd6, with no flow,
+RTL or constraint file changed in between, and ``make signoff`` found every
+stage up to date.
+
+========================================= ===================================
+Run                                       Verdict
+========================================= ===================================
+``make signoff`` (route-12, c215bd6)      SIGNOFF OPEN, 30 passed, open:
+                                          mutants
+``signoff run --record`` (signoff-11)     SIGNOFF OPEN, 29 passed, open:
+                                          mutants
+``signoff run --release`` (release-1.1)   SIGNOFF FAIL, 30 passed, the
+                                          mutants item its only failure
+========================================= ===================================
+
+Verdict
+~~~~~~~
+
+Release 1.1 is not signed off, because the mutants item fails its release
+run.
+
+Known open items
+~~~~~~~~~~~~~~~~
+
+* Mutants: 24 of 30 against 26. The item stays open under a row whose
+  reason starts with 'tool:'.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit c72f294, the first release. It is not signed off.
+
+Changes
+~~~~~~~
+
+Release 1.0 brings together the RTL frozen at commit 9fbc22a, the flow of
+commit 960e214 (two repair rounds and the useful-skew stage on the routed
+block) and the pending list of commit eb8a03e, with one row.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0 was built as route-10, a ``make signoff`` in a fresh clone with
+an empty build folder. It began at commit f8ced73, was stopped after the
+second repair round and resumed at commit 960e214, and the stages up to
+that round had the same inputs at both commits. A second build of c72f294 without a restart (route-11) gave
+the same layout, which releases 1.1 and 1.2 keep.
+
+========================================= ===================================
+Run                                       Verdict
+========================================= ===================================
+``make signoff`` (route-10, 960e214)      SIGNOFF FAIL on slack (a stale
+                                          pending row) and record, open:
+                                          mutants
+``signoff run --record`` (eb8a03e)        SIGNOFF OPEN, 28 passed, open:
+                                          mutants
+``signoff run --release`` (release-1.0,   SIGNOFF FAIL, 29 passed, failed:
+c72f294)                                  mutants
+``make signoff`` (route-11, c72f294)      SIGNOFF OPEN, 29 passed, open:
+                                          mutants
+========================================= ===================================
+
+Verdict
+~~~~~~~
+
+Release 1.0 is not signed off, because the mutants item alone fails its
+release run.
+
+Known open items
+~~~~~~~~~~~~~~~~
+
+* Mutants: 24 of 30 against 26 (control draw 18 of 20). The item stays open
+  under a row whose reason starts with 'tool:'.
