@@ -18,8 +18,8 @@ module rect_pair_select (
   logic odd_read_q;
   logic even_clock;
   logic odd_clock;
-  logic even_gated;
-  logic odd_gated;
+  logic even_capture_clock;
+  logic odd_capture_clock;
   logic [63:0] even_capture;
   logic [63:0] odd_capture;
   logic [2:0] capture_byte;
@@ -40,14 +40,14 @@ module rect_pair_select (
     .clk(clk),
     .enable(even_read_q),
     .test_enable(scan_en),
-    .gated_clk(even_gated)
+    .gated_clk(even_clock)
   );
 
   rect_clock_gate u_odd_gate (
     .clk(clk),
     .enable(odd_read_q),
     .test_enable(scan_en),
-    .gated_clk(odd_gated)
+    .gated_clk(odd_clock)
   );
 
   // Check that each capture clock pulses exactly in the cycle after its bank's read
@@ -55,23 +55,23 @@ module rect_pair_select (
     .clk(clk),
     .scan_en(scan_en),
     .read(even_read),
-    .gated_clk(even_gated),
-    .capture_clk(even_clock)
+    .gated_clk(even_clock),
+    .capture_clk(even_capture_clock)
   );
 
   rect_capture_check u_odd_check (
     .clk(clk),
     .scan_en(scan_en),
     .read(odd_read),
-    .gated_clk(odd_gated),
-    .capture_clk(odd_clock)
+    .gated_clk(odd_clock),
+    .capture_clk(odd_capture_clock)
   );
 
-  always_ff @(posedge even_clock) begin
+  always_ff @(posedge even_capture_clock) begin
     even_capture <= even_word;
   end
 
-  always_ff @(posedge odd_clock) begin
+  always_ff @(posedge odd_capture_clock) begin
     odd_capture <= odd_word;
   end
 
