@@ -1037,7 +1037,7 @@ targets and a little more (setup 0.21 ns, hold 0.06 ns), since the flow's
 timing agrees with sign-off's (run timing-1).
 
 Every routed round, the third as well, then mends each driver that is still
-within 10% of its capacitance or slew limit on the extracted loads
+within 10% of its capacitance limit on the extracted loads
 (``flow/electrical.tcl``). repair_design counts such a driver from the
 extracted loads but places its buffers on a Steiner estimate of the net with
 the platform's wire values, and on route-15 it estimated the height-stage
@@ -1048,9 +1048,15 @@ its family, and a macro pin or a cell of the strongest size gets a
 sg13g2_buf_4 beside it that takes over its loads. The step reads the limit
 report of the 500 pins nearest their limits, because the timer's violator
 list leaves out a pin within 1 fF of its capacitance limit. Clock nets, ports
-and nets that a port drives are left to the stages that size them. The slew
-limit is the flow's own 0.75 ns (constraints, flow mode), against the
-Liberty's 2.5 ns that sign-off applies.
+and nets that a port drives are left to the stages that size them.
+
+Slew is not mended this way. The flow's own limit of 0.75 ns (constraints,
+flow mode) is there so that placement repair builds proper fanout trees,
+and sign-off applies the Liberty's 2.5 ns to standard cells. Mended to
+0.75 ns in the first routed round, the step put buffers on the line-cache
+select wires between the channels and the spine, and setup after the round
+read -0.65 ns against -0.29 ns without it (run electrical-1). Routed pins
+above 0.75 ns therefore remain, up to 0.94 ns on route-15.
 
 The endpoint that the repair rounds leave is a bilinear unit's
 ``select_across`` register, whose data comes from a line-cache channel's

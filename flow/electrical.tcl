@@ -54,12 +54,14 @@ proc stronger_cell {master dont_use} {
   return $best
 }
 
-# Mend every driver whose extracted load or slew is within the margin of its limit
+# Mend every driver whose extracted load is within the margin of its limit
 # repair_design finds these from the extracted loads, but sizes its buffers on a Steiner estimate
 # with the platform's wire values, which on route-15 put the height-stage macro's A_DOUT[10] net at
 # 45.1 fF against 59.2 fF extracted at slow, so it changed nothing. Here a standard cell takes the
 # next drive strength of its family, and a macro pin or the strongest size gets a buffer beside it
-# that takes over its loads. Clock nets are left to the tree stages.
+# that takes over its loads. Clock nets are left to the tree stages. Slew is left to repair_design:
+# mended against the flow's own 0.75 ns in the first round, it put buffers on the line-cache select
+# wires, and setup after the round read -0.65 ns against route-15's -0.29 ns (run electrical-1).
 proc mend_limits {block margin dont_use} {
   set dbu [$block getDbUnitsPerMicron]
   set mended {}
@@ -67,23 +69,21 @@ proc mend_limits {block margin dont_use} {
   set buffered 0
   for {set pass 1} {$pass <= 4} {incr pass} {
     set drivers {}
-    foreach kind {max_capacitance max_slew} {
-      foreach row [limit_rows $kind 500] {
-        lassign $row name limit value slack
-        if {$slack >= $margin * $limit} continue
-        if {[[named_pin $name] is_top_level_port]} {
-          puts "electrical: port $name within the margin, left to its port buffer"
-          continue
-        }
-        set pin [driver_pin $name]
-        if {$pin eq ""} {
-          puts "electrical: $name within the margin, on a net that a port drives"
-          continue
-        }
-        if {[sta::is_clock $pin]} continue
-        set driver [get_full_name $pin]
-        if {$driver ni $drivers && $driver ni $mended} { lappend drivers $driver }
+    foreach row [limit_rows max_capacitance 500] {
+      lassign $row name limit value slack
+      if {$slack >= $margin * $limit} continue
+      if {[[named_pin $name] is_top_level_port]} {
+        puts "electrical: port $name within the margin, left to its port buffer"
+        continue
       }
+      set pin [driver_pin $name]
+      if {$pin eq ""} {
+        puts "electrical: $name within the margin, on a net that a port drives"
+        continue
+      }
+      if {[sta::is_clock $pin]} continue
+      set driver [get_full_name $pin]
+      if {$driver ni $drivers && $driver ni $mended} { lappend drivers $driver }
     }
     puts "electrical: pass $pass, [llength $drivers] drivers within the margin"
     if {[llength $drivers] == 0} break
@@ -110,5 +110,5 @@ proc mend_limits {block margin dont_use} {
     }
   }
   puts "electrical: $resized drivers resized, $buffered buffered"
-  report_check_types -max_capacitance -max_slew -max_count 5 -digits 4
+  report_check_types -max_capacitance -max_count 5 -digits 4
 }
