@@ -917,7 +917,11 @@ by exclusive placement fences through global placement and repair. The fences
 are dropped before legalization: with the rows cut under the macros, the
 legalizer emptied the middle of the spine inside its fence and moved the
 spine's cells 130 um on average, against 3.4 um without the fences (run
-route-3). Cells that later stages add go beside their loads. Over the macros only Metal5 and TopMetal1 are free
+route-3). A fence member that the legalizer takes more than 20 um beyond its
+fence is then fixed on a free site inside it, nearest its place before
+legalizing, and the legalizer runs again around it. On release 1.4's
+netlist this brought back one spine inverter that had gone 38 um into a
+channel. Cells that later stages add go beside their loads. Over the macros only Metal5 and TopMetal1 are free
 for routing.
 
 Channel routing budget

@@ -478,6 +478,25 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - n/a
      - n/a
      - n/a
+   * - electrical-1
+     - ab1eda8
+     - flow's electrical view against sign-off's on route-15, repair rounds
+       trialled on copies of its databases
+     - -0.646 and +0.197 (trials)
+     - n/a
+     - +0.058 and +0.060 (trials)
+     - n/a
+     - n/a
+     - n/a
+   * - mutants-5
+     - 1676616
+     - mutants with the capture clock checker (27 of 30, 18 of 20)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``model-1.rst``, ``route-1.rst``, ``bench-2.rst``, ``logic-1.rst``,
@@ -487,8 +506,8 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``release-1.1.rst`` (with route-12 and signoff-11), ``monitor-1.rst``,
 ``mutants-4.rst``, ``release-1.2.rst`` (with route-13 and signoff-12),
 ``power-1.rst``, ``timing-1.rst``, ``route-14.rst`` (with its trials of a
-third repair round), ``power-2.rst``, ``power-3.rst``, ``route-15.rst`` and ``release-1.3.rst``
-(with signoff-13).
+third repair round), ``power-2.rst``, ``power-3.rst``, ``route-15.rst``, ``release-1.3.rst``
+(with signoff-13), ``electrical-1.rst`` and ``mutants-5.rst``.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is
 written by ``signoff run signoff/ellesmere_rect.toml --record`` (run
