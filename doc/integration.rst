@@ -12,9 +12,9 @@ the interface specification, and the design, floorplan and budgets in the
 design specification.
 
 Figures below name the run that made them, as recorded in the run records.
-route-15 (release 1.3) is the latest complete build and signoff-13 its
+route-16 (release 1.4) is the latest complete build and signoff-14 its
 recorded sign-off run. Figures that name an earlier run were not measured
-again on route-15.
+again on route-16.
 
 Pins
 ----
@@ -100,22 +100,21 @@ You must keep the skew within these limits at each corner:
 ========= ============================== ==============================
 Corner    ``s_axil_aclk`` late, at most  ``s_axil_aclk`` early, at most
 ========= ============================== ==============================
-Slow      0.434 ns                       0.443 ns
-Typical   0.261 ns                       0.251 ns
-Fast      0.150 ns                       0.144 ns
+Slow      0.558 ns                       0.655 ns
+Typical   0.346 ns                       0.393 ns
+Fast      0.204 ns                       0.245 ns
 ========= ============================== ==============================
 
-Both limits are set by hold. The late one comes from ``scan_in[13]`` into
-the first flop of scan chain 13, which runs on ``s_axil_aclk`` while the scan
-ports are timed against ``clk``. Counting the functional registers alone
-(``u_tile_control.state_q[0]`` to ``u_registers.owned_q``), the late limits
-are 0.737, 0.448 and 0.268 ns. The early one comes from
-``u_registers.next_pose[198]`` to ``u_tile_control.pose[78]`` (``next_pose[183]``
-to ``pose[111]`` at fast). The setup slacks between the domains are 1.448 ns
-or more and do not bind. The limits are the worst slacks over all four
-modes, rounded down to the picosecond, with sign-off's 5% derates and clock
-uncertainty (50 ps hold, 250 ps setup) left in place, so the uncertainty
-stays in reserve. They assume each clock pin is driven as in sign-off
+Both limits are set by hold, by functional registers at every corner. The
+late one comes from ``u_tile_control.start_acknowledge`` to
+``u_registers.start_request``, and the early one from
+``u_registers.next_pose[86]`` to ``u_tile_control.pose[206]``. The scan
+ports, which set release 1.3's late limit, no longer bind. The setup slacks
+between the domains were 1.448 ns or more on release 1.3 and were not
+listed again. The limits are the worst slacks over all four modes, rounded
+down to the picosecond, with sign-off's 5% derates and clock uncertainty
+(50 ps hold, 250 ps setup) left in place, so the uncertainty stays in
+reserve. They assume each clock pin is driven as in sign-off
 (``sg13g2_buf_2``).
 
 The chip's own timing cannot check this skew, because the Liberty views hold
@@ -123,20 +122,21 @@ only the port arcs. ``make clock-skew`` (``scripts/clock_skew.sh``) reruns
 each of sign-off's timing sessions with reports of the paths between the two
 clocks in place of its own, checks that each session still gives sign-off's
 worst slacks, and prints the table. The figures above come from it on
-route-15's sign-off results (release 1.3). Release 1.2's layout gave 0.382,
-0.229 and 0.138 ns late and 0.374, 0.217 and 0.133 ns early.
+route-16's sign-off results (release 1.4). Release 1.3's layout gave 0.434,
+0.261 and 0.150 ns late and 0.443, 0.251 and 0.144 ns early, and release
+1.2's 0.382, 0.229 and 0.138 ns late and 0.374, 0.217 and 0.133 ns early.
 
 The clock arrives at the registers inside the block after the following
 mean delays from its pin, taken over the registers on port paths
-(signoff-13). The spread of those registers' arrival about that mean is
-given for the slow corner.
+(signoff-14). The spread of those registers' arrival about that mean is
+given for the slow corner from signoff-13 and was not measured again.
 
 ================= ======== ======== ======== =========================
 Clock             Slow     Typical  Fast     Port registers, slow
 ================= ======== ======== ======== =========================
-``clk``           2.78 ns  1.72 ns  1.13 ns  0.21 ns (462 registers)
-``s_axil_aclk``   2.73 ns  1.68 ns  1.10 ns  0.10 ns (92 registers)
-``tck``           0.91 ns  0.55 ns  0.35 ns  0.01 ns (10 registers)
+``clk``           2.85 ns  1.77 ns  1.17 ns  0.21 ns (462 registers)
+``s_axil_aclk``   2.99 ns  1.83 ns  1.19 ns  0.10 ns (92 registers)
+``tck``           0.92 ns  0.56 ns  0.35 ns  0.01 ns (10 registers)
 ================= ======== ======== ======== =========================
 
 Resets
@@ -278,11 +278,11 @@ where W and H are the die's width and height. On this outline the VDD taps
 are at y = 733.131 um and the VSS taps at y = 896.049 um, in the block's
 coordinates.
 
-The block draws 64.9 mW at typical over the peak workload by sign-off's
-power check (signoff-13). That check weights each macro access by the
+The block draws 65.4 mW at typical over the peak workload by sign-off's
+power check (signoff-14). That check weights each macro access by the
 product of the enables' duties, although A_MEN is A_REN or A_WEN, and so
 counts about half of the line cache's reads and writes. With every access
-counted the block draws 84.1 mW (``make macro-power`` on route-15, the
+counted the block draws 84.5 mW (``make macro-power`` on route-16, the
 method of run power-3). Size the chip's supply for that figure.
 
 A tile whose every bilinear pair straddles a word reads four line-cache
@@ -296,17 +296,17 @@ At 1.25 times each of these, the taps carry the following currents:
 Tap   VDD x (um) VDD (mA)   VDD bound  VSS x (um) VSS (mA)   VSS bound
                             (mA)                             (mA)
 ===== ========== ========== ========== ========== ========== ==========
-1     222.08     16.24      21.12      210.08     16.31      21.27
-2     672.08     16.37      21.35      660.08     16.96      21.84
-3     1122.08    12.18      13.60      1110.08    11.96      13.62
-4     1482.08    12.21      13.86      1560.08    11.38      12.87
-5     1932.08    15.38      20.02      1920.08    15.71      20.40
-6     2382.08    15.18      19.96      2370.08    15.23      19.92
+1     222.08     16.34      21.12      210.08     16.38      21.27
+2     672.08     16.56      21.35      660.08     17.07      21.84
+3     1122.08    12.27      13.60      1110.08    12.25      13.62
+4     1482.08    12.31      13.86      1560.08    11.41      12.87
+5     1932.08    15.40      20.02      1920.08    15.69      20.40
+6     2382.08    15.12      19.96      2370.08    15.20      19.92
 ===== ========== ========== ========== ========== ========== ==========
 
-The first column of each rail is route-15 at 84.1 mW and the second the
-four-read bound. By sign-off's own figure, route-15's taps carry 10.25 to
-12.57 mA (signoff-13 with the supply EM check).
+The first column of each rail is route-16 at 84.5 mW and the second the
+four-read bound. By sign-off's own figure, route-16's taps carry 10.27 to
+12.68 mA (signoff-14 with the supply EM check).
 
 The straps and via arrays at each tap are sized for 22 mA, which the bound
 reaches within 0.2 mA at VSS tap 2. Size the chip's TopVia2 array at each
@@ -317,28 +317,28 @@ of 0.9 um at the 1.06 um spacing (TV2.b) fit across a 6 um strap inside its
 
 The block's IR analysis takes the taps as ideal sources at the workload's
 power. Static drop is linear in current, so the 2% limit at 1.25 times the
-workload is 1.6% at the workload itself. The block reaches 0.25% on VDD
-and 0.31% on VSS by sign-off's figure (signoff-13), 0.35% on the worse rail
+workload is 1.6% at the workload itself. The block reaches 0.27% on VDD
+and 0.30% on VSS by sign-off's figure (signoff-14), 0.34% on the worse rail
 with every access counted, and 0.43% at the four-read bound. The drop of
 the chip grid up to the taps adds to these. If the chip holds the sum to
 the same limit, its grid may take up to 1.17% at the workload's power.
 
 Every strap, rail segment and via is held to 60% of the technology LEF's DC
 limit at 1.25 times the workload's currents. The worst item of each layer
-reaches the following share of that derated limit on route-15 with every
+reaches the following share of that derated limit on route-16 with every
 macro access counted. What remains below 100% is the margin.
 
 ============ ========== ==========
 Layer        VDD        VSS
 ============ ========== ==========
-Metal1       68.6%      56.9%
-Via1 to Via4 7.4%       7.3%
-Metal2       6.1%       4.4%
-Metal3       1.2%       0.7%
-Metal4       22.5%      45.0%
-Metal5       26.9%      31.3%
-TopVia1      18.7%      17.7%
-TopMetal1    15.6%      15.3%
+Metal1       75.6%      57.9%
+Via1 to Via4 7.9%       7.3%
+Metal2       4.9%       4.9%
+Metal3       0.8%       0.8%
+Metal4       22.5%      45.2%
+Metal5       27.0%      31.2%
+TopVia1      18.6%      18.2%
+TopMetal1    15.8%      15.3%
 ============ ========== ==========
 
 At the four-read bound Metal1 reaches 89.4% on VDD and 66.3% on VSS, and
@@ -349,8 +349,8 @@ TopMetal2
 ---------
 
 TopMetal2 belongs to the chip grid, whose lines run over the block. The
-block draws nothing on TopMetal2, and route-15's GDS has no TopMetal2 or
-TopVia2 shape (the hand-off GDS check, route-15). Its abstract has obstructions on Metal1 to TopMetal1 and none
+block draws nothing on TopMetal2, and route-16's GDS has no TopMetal2 or
+TopVia2 shape (the hand-off GDS check, route-16). Its abstract has obstructions on Metal1 to TopMetal1 and none
 on TopMetal2.
 Every TopMetal2 rule of the kit is therefore met or missed by the chip's own
 lines over the block. This includes TM2.bR, which keeps 5 um between
@@ -376,9 +376,9 @@ three cycles of their clocks.
 The flow writes the chain list with one line a chain, which gives the
 chain's index, its clock, its length and its first and last flop.
 There are 13 chains of 535 or 536 flops on ``clk`` and one of 503 flops on
-``s_axil_aclk`` (route-15). A load therefore takes 536 shift cycles. The
+``s_axil_aclk`` (route-16). A load therefore takes 536 shift cycles. The
 project's scan shift simulation passes through all 14 chains on the final
-netlist (route-15).
+netlist (route-16).
 
 Memory BIST
 -----------
@@ -507,7 +507,8 @@ Netlists     Equal to the netlists that sign-off read, whose items equiv,
 
 The LEF, GDS and netlist checks and the Liberty check at all three corners
 pass on route-7 (signoff-7), route-8 (signoff-8), route-10 (signoff-10),
-route-12 (signoff-11), route-13 (signoff-12) and route-15 (release 1.3).
+route-12 (signoff-11), route-13 (signoff-12), route-15 (release 1.3) and
+route-16 (release 1.4).
 The netlists instantiate the kit's
 RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist and
 RM_IHPSG13_1P_256x32_c2_bm_bist, whose views you take from the PDK. The
@@ -519,9 +520,9 @@ tool.
 Open items
 ----------
 
-The block is signed off at release 1.2 (run release-1.2). Release 1.3 is
-not signed off, and its sign-off configuration lists three open items in
-``signoff/pending``. These and the items open outside sign-off are below.
+The block is signed off at release 1.4 (run release-1.4), and its sign-off
+configuration lists one open item in ``signoff/pending``, the power
+estimate. It and the items open outside sign-off are below.
 
 .. list-table::
    :header-rows: 1
@@ -530,24 +531,16 @@ not signed off, and its sign-off configuration lists three open items in
    * - Item
      - Figure
      - Run
-   * - Macro output load
-     - The height-stage macro's A_DOUT[10] carries 64.72 fF at slow
-       against its Liberty's 64 fF. Its slew and the timing through it
-       pass.
-     - signoff-13
    * - Power estimate
      - Sign-off's power counts each macro access by the product of the
        enables' duties. The figures above with every access counted come
        from the project's own estimate.
-     - power-3, route-15
-   * - Mutants
-     - 25 of 30 against 26; two survivors change only which cycles clock a
-       capture register, which costs power and shows at no port
-     - signoff-13
+     - power-3, route-16
    * - Density and fill
      - The kit's density rules were not run, and the block has no metal
        fill. The extra decks, latch-up among them, read route-11's layout
-       once outside sign-off with no marker, and were not run on route-15.
+       once outside sign-off with no marker, and were not run on route-15
+       or route-16.
      - decks-1
    * - Memory BIST background
      - The checkerboard gives equal values to cells in adjacent rows and
@@ -555,11 +548,11 @@ not signed off, and its sign-off configuration lists three open items in
        (design specification, Test)
      - None
 
-Setup passes at +0.199 ns at slow and hold at +0.060 ns at fast in every
-mode (signoff-13). The flow gives 13 registers inside the block a later
+Setup passes at +0.214 ns at slow and hold at +0.061 ns at fast in every
+mode (signoff-14). The flow gives 9 registers inside the block a later
 clock than the tree's (useful skew, design specification, Floorplan). The
 stage leaves every register on a port path alone, so none of them has a
 data path from an input port or to an output port. In shift mode, where
 every scan flop counts as a port register through ``scan_en``, every
-``clk`` register arrives within 0.43 ns of the mean at slow, inside
+``clk`` register arrives within 0.50 ns of the mean at slow, inside
 sign-off's 1.2 ns window.

@@ -5,10 +5,77 @@ A release of ellesmere_rect is one commit of main, built to GDS in a fresh
 clone with an empty build folder and judged by ``signoff run --release``.
 A release run counts no row of ``signoff/pending``, so every open item
 fails it, and the release is signed off only when the run gives SIGNOFF
-PASS. Release 1.2 is the signed-off release. The README (Current release)
+PASS. Releases 1.4 and 1.2 are signed off. The README (Current release)
 says what main holds after the latest release, and each release's run
 record (for example the Release 1.3 run record) gives its stage times,
 verdicts and figures in full.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 8204011, and the block is signed off at that commit
+(run release-1.4). It closes release 1.3's two sign-off misses at their
+cause and keeps release 1.3's goals.
+
+Changes
+~~~~~~~
+
+* A capture clock checker between each line-cache clock gate and its
+  capture registers requires a gated pulse exactly in the cycle after the
+  bank's macro read, outside scan shift. Sign-off keeps it whole in the
+  mutants' simulations, so it catches release 1.3's survivors 20 and 23
+  (run mutants-5, review row P1). Synthesis reduces it to a wire.
+* Every routed repair round mends each driver within 10% of its capacitance
+  limit on the extracted loads, with the next drive strength or a buffer
+  beside a macro pin. repair_design had counted release 1.3's A_DOUT[10]
+  but sized its buffers on a Steiner estimate a quarter short of the extracted
+  wire, and the rounds' check lists no pin within 1 fF of its limit (run
+  electrical-1).
+* Detailed placement puts back a fence member that legalization takes more
+  than 20 um beyond its fence.
+* The repair margins are set once in the flow's common settings.
+* The records of release 1.3 trace its hold-buffer count (the global route
+  stage's hold repair logs fewer buffers than it inserts) and quote
+  sign-off's combinational power lines.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 was built as route-16, ``make gds`` (4,701 s) and ``make
+signoff`` (2,886 s) in a fresh clone of commit f8828df with an empty build
+folder. The recorded run signoff-14 ran beside ``make signoff``'s own run,
+and the release run at 8204011 after it.
+
+======================================= ==========================================
+Run                                     Verdict
+======================================= ==========================================
+``make signoff``                        SIGNOFF PASS, 31 passed, own checks and
+                                        hand-off checks pass
+``signoff run --record`` (signoff-14)   SIGNOFF PASS, 30 passed
+``signoff run --release`` (release-1.4) SIGNOFF PASS, 31 passed
+======================================= ==========================================
+
+Power is 65.35 mW (84.5 mW with every macro access counted), cell area
+1,046,141 um2, setup +0.214 ns and hold +0.061 ns, against the goals of
+75.7 mW, 1,048,000 um2, 0.193 ns and 0.047 ns. The worst macro pin carries
+55.64 fF against 64 fF.
+
+Verdict
+~~~~~~~
+
+Release 1.4 is signed off. The README (Rebuilding a signed-off release)
+gives the commands to rebuild it.
+
+Known open items
+~~~~~~~~~~~~~~~~
+
+* Sign-off's macro power counts each access by the product of the enables'
+  duties (the own:macro_power row).
+* The height-stage capture registers lie up to about 260 um from their
+  pins, because bounds under the pins made the global placer diverge.
+* The kit's extra DRC decks and density rules were not run on route-16, and
+  the block has no metal fill.
+* The collar's checkerboard is not a physical checkerboard (review row M1).
 
 Release 1.3
 -----------

@@ -497,6 +497,35 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - n/a
      - n/a
      - n/a
+   * - route-16
+     - f8828df
+     - GDS and make signoff, clean clone (SIGNOFF PASS, 31 passed);
+       release 1.4's build
+     - +0.214 (sign-off)
+     - 0
+     - +0.061 (sign-off, fast)
+     - 0, then 0 router violations
+     - 1.046 cells
+     - 63,983 placed
+   * - signoff-14
+     - f8828df
+     - whole sign-off of route-16, recorded (SIGNOFF PASS, 30 passed)
+     - +0.214
+     - 0
+     - +0.061
+     - 0 router violations
+     - 4.25 die
+     - n/a
+   * - release-1.4
+     - 8204011
+     - make signoff (route-16), --record (signoff-14) and --release runs
+       (SIGNOFF PASS, 31 passed)
+     - +0.214
+     - 0
+     - +0.061
+     - 0 router violations
+     - 1.046 cells
+     - 63,983 placed
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``model-1.rst``, ``route-1.rst``, ``bench-2.rst``, ``logic-1.rst``,
@@ -507,10 +536,12 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``mutants-4.rst``, ``release-1.2.rst`` (with route-13 and signoff-12),
 ``power-1.rst``, ``timing-1.rst``, ``route-14.rst`` (with its trials of a
 third repair round), ``power-2.rst``, ``power-3.rst``, ``route-15.rst``, ``release-1.3.rst``
-(with signoff-13), ``electrical-1.rst`` and ``mutants-5.rst``.
+(with signoff-13), ``electrical-1.rst``, ``mutants-5.rst`` and
+``release-1.4.rst`` (with route-16 and signoff-14).
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is
 written by ``signoff run signoff/ellesmere_rect.toml --record`` (run
 signoff-10, on route-10, and again with the same values by signoff-11, on
 route-12, and by signoff-12, on route-13), then by signoff-13 on route-15
-with release 1.3's figures, and is not edited by hand.
+with release 1.3's figures and by signoff-14 on route-16 with release 1.4's,
+and is not edited by hand.

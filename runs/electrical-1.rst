@@ -170,6 +170,27 @@ routed rounds' mend for these pins. A single band under each macro would
 leave the drift along the band, which is what puts bit 10 205 um from its
 pin.
 
+Release 1.4's build
+-------------------
+
+Route-16, release 1.4's clean build, ran the load mend in all three routed
+rounds. Its netlist differs from route-15's (the capture clock checker
+moves ABC's mapping), so other pins are the long ones. The first round
+buffered the height-stage macro's A_DOUT[1], [9] and [11], and the second
+and third rounds found no driver within the margin::
+
+   electrical: pass 1, 3 drivers within the margin
+   electrical: u_front_end.u_height_stage.u_sram.u_macro/A_DOUT[9] (RM_IHPSG13_1P_256x32_c2_bm_bist) buffered
+   electrical: u_front_end.u_height_stage.u_sram.u_macro/A_DOUT[11] (RM_IHPSG13_1P_256x32_c2_bm_bist) buffered
+   electrical: u_front_end.u_height_stage.u_sram.u_macro/A_DOUT[1] (RM_IHPSG13_1P_256x32_c2_bm_bist) buffered
+
+Sign-off's electrical item passes 37 of 37 (signoff-14 and release-1.4).
+Its worst capacitance pin is A_DOUT[4] at 55.64 fF against 64 fF, which the
+flow's view of the final database reads to the same digit, and the three
+mended pins carry 5.0 to 5.8 fF. No pin of route-16 is above the flow's own
+0.75 ns slew limit (worst 0.674 ns). The Release 1.4 run record gives the
+pins nearest their limits against release 1.3's.
+
 Not checked
 -----------
 
