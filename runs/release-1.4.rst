@@ -18,8 +18,9 @@ The build is route-16, in a fresh clone of main with an empty build
 folder. ``make gds THREADS=8`` ran at commit f8828df and took 4,701 s, and
 ``make signoff SIGNOFF_THREADS=8`` then ran the sign-off, the own checks,
 their bad inputs, the open check's bad input, the hand-off views with their
-checks and the clock-skew table (2,886 s, exit 0). Commit 8204011 adds only
-``runs/signoff.csv`` and this build's layout picture to f8828df. Three
+checks and the clock-skew table (2,886 s, exit 0). Between f8828df and
+8204011 only documents, ``runs/signoff.csv`` and this build's layout picture
+changed, none of them a file that a stage reads. Three
 earlier clean builds were stopped before ``make gds`` ended: the first for
 an RTL tool switch (``ifdef SYNTHESIS``) that sign-off's design item
 refuses, the second for checker net names that changed sign-off's mutant
