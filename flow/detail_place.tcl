@@ -42,6 +42,7 @@ set dbu [$block getDbUnitsPerMicron]
 set reach [expr {20 * $dbu}]
 set inset [expr {2 * $dbu}]
 set returned {}
+set left {}
 foreach fence $fences {
   lassign $fence box members
   lassign $box x0 y0 x1 y1
@@ -78,9 +79,13 @@ foreach fence $fences {
       lappend returned $inst
       break
     }
+    if {$inst ni $returned} { lappend left [$inst getName] }
   }
 }
 puts "detail_place: [llength $returned] cells put back inside their fence"
+if {[llength $left]} {
+  puts "detail_place: no free site inside their fence for [llength $left] cells: [join $left {, }]"
+}
 if {[llength $returned]} {
   detailed_placement
   foreach inst $returned { $inst setPlacementStatus PLACED }
