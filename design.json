@@ -10,6 +10,7 @@
     "rtl/rect_divider.sv",
     "rtl/rect_edge_walker.sv",
     "rtl/rect_front_end.sv",
+    "rtl/rect_gate_check.sv",
     "rtl/rect_height_stage.sv",
     "rtl/rect_lane.sv",
     "rtl/rect_line_cache.sv",

@@ -402,7 +402,9 @@ and the request stays raised until an Update-DR with start clear. Select
 and inject are taken only by the Update-DR that raises start. The core
 starts a run only on a rising request that it has seen low since its own
 reset, so neither reset alone starts a run. Done rises after the fail bits
-are final, and falls when the next run is accepted. A run tests every
-selected macro with March C- over solid and checkerboard backgrounds.
+are final, and falls when the next run is accepted or at a core reset. The
+TAP captures the fail bits only while done is high, so after ``rst_n`` they
+read 0 until the next run ends. A run tests every selected macro with
+March C- over the solid, column and physical backgrounds.
 Inject error flips one bit of the compare in each selected macro, so that
 each of them reports a fail.

@@ -502,26 +502,71 @@ Test
 ----
 
 Memory BIST is a March C- controller in the core domain with one collar at
-each macro. The collar drives the macro's own BIST port, generates the solid
-and checkerboard backgrounds and compares the read data locally, so only the
-address, the operation and the background are broadcast. A collar's fail
+each macro. The collar drives the macro's own BIST port, generates the solid,
+column and physical backgrounds and compares the read data locally, so only
+the address, the operation and the background are broadcast. A collar's fail
 flag is sticky and is cleared when a run is accepted. Done rises only after
 the fail bits are final. The macros get no access in the cycle before and
 the cycle after A_BIST_EN changes, as their datasheet requires. One arbiter
 in the core domain takes tile starts and BIST starts, and a tile start wins
 when both arrive in one cycle.
 
+BIST clock gating
+~~~~~~~~~~~~~~~~~
+
+Every collar register is clocked through the collar's own clock gate, so the
+collars draw no clock power outside a run. The gate is enabled by:
+
+======================== ==================================================
+Term                     Reason
+======================== ==================================================
+Run flag and the         The collar's macro takes part in the run, from the
+collar's select          grant (HOLD) to the end of the guard after
+                         A_BIST_EN falls (ENABLE_OFF)
+Fail clear               Every collar, selected or not, drops its select
+                         and its fail flag in the cycle before the run's
+                         first guard
+Core reset               The collar's registers are cleared synchronously
+scan_en (test enable)    Scan shift
+======================== ==================================================
+
+The run flag comes from the controller's phase register and the select and
+clear from its registers, so every term is in the ``clk`` domain and settles
+a whole cycle before the edge that it opens. The broadcast bus is zero in
+the drain and the final guard (12 cycles), so a collar's retimed bus and
+compare pipeline are back at zero before its gate closes, and its fail flag
+then holds until the next clear. The clear must open the unselected collars
+too. A collar that kept its select from an earlier run would otherwise drive
+A_BIST_MEN in a run that did not select it, because A_BIST_EN goes to every
+macro.
+
+The controller's sequencer, broadcast and fail retime registers are clocked
+through one more gate, enabled while the controller is busy or in reset.
+Outside a run these registers are zero or unchanged. The request handshake,
+phase and guard counter stay on ``clk``, and the counter holds at zero while
+idle.
+
+A checker in simulation (``rect_gate_check``) sits between each of these
+gates and its registers, as ``rect_capture_check`` does in the line cache.
+It gets its own copy of the enable terms, counts the pulses that they call
+for against the gated clock's pulses, and fails the run at the first
+difference. A gate enable stuck at 1 costs only power and changes no port,
+so the checker is what catches it. A gate stuck at 0 leaves its macro
+without BIST accesses or its collar without a clear, which run ``bist``
+fails through the port monitor and the fail bits.
+
 Memory fault list
 ~~~~~~~~~~~~~~~~~
 
-The controller runs March C- twice, first over the solid background and then
-over the checkerboard, and every read compares the whole word. Its elements
-are M0 up (w0), M1 up (r0, w1), M2 up (r1, w0), M3 down (r0, w1), M4 down
-(r1, w0) and M5 up (r0), where 0 stands for the background word and 1 for its
-complement. In the solid background every bit of the word is 0 for r0 and w0
-and 1 for r1 and w1. In the checkerboard, bit b of word A is that value XOR
-A[0] XOR b[0]. A 256-word macro sees the same sequence with the upper half of
-the addresses skipped.
+The controller runs March C- three times, over the solid, the column and the
+physical background in that order, and every read compares the whole word.
+Its elements are M0 up (w0), M1 up (r0, w1), M2 up (r1, w0), M3 down (r0,
+w1), M4 down (r1, w0) and M5 up (r0), where 0 stands for the background word
+and 1 for its complement. In the solid background every bit of the word is 0
+for r0 and w0 and 1 for r1 and w1. In the column background, bit b of word A
+is that value XOR A[0] XOR b[0]. In the physical background, every bit of
+word A is that value XOR A[0] XOR A[2]. A 256-word macro sees the same
+sequence with the upper half of the addresses skipped.
 
 The BIST is meant to detect the faults below in each of the three macro types
 (512x64, 256x48 and 256x32). Cells of different words are any two cells
@@ -542,23 +587,28 @@ Address decoder faults: an      Any word                M1 and M2 (up) with M3 a
 address reaching another word                           either background
 instead of its own, or two
 words at once
-Address decoder faults: an      Any word                Checkerboard only, where consecutive
-address reaching no word, so                            words expect complementary data and the
-that its word is reached by                             output keeps the previous word
-none
+Address decoder faults: an      Any word                Column or physical background, where
+address reaching no word, so                            consecutive words expect complementary
+that its word is reached by                             data and the output keeps the previous
+none                                                    word
 Inversion and idempotent        Two cells of different  M1 to M5 (M5 for a victim disturbed in
 coupling                        words                   M4 by an aggressor at a lower address),
                                                         either background
 State coupling                  Two cells of different  M1 to M4, either background
                                 words
-Bridging (AND, OR) between      Neighbouring cells of   M1 to M4, either background
+Bridging (AND, OR) between      Neighbouring cells of   M1 to M4, any background
 neighbouring cells              different words
-Bridging, and state coupling    Bits b and b+1 of one   Checkerboard, which gives the two bits
-that needs opposite states      word                    opposite values in every word
-State coupling that needs       Any two bits of one     Solid background, which writes every
-equal states                    word                    bit of a word equal
-Inversion and idempotent        Bits b and b+1 of one   Both backgrounds, each idempotent
-coupling                        word                    subtype in one of them
+Slow bridging (AND, OR) that    Column 3 of one group   Physical background only, M1 or M2,
+needs the two cells opposite    and column 0 of the     where the two cells stay opposite from
+for at least 16 cycles          next in a row, and one  one element to the next
+                                column of two adjacent
+                                rows (words A, A + 4)
+Bridging, and state coupling    Bits b and b+1 of one   Column background, which gives the two
+that needs opposite states      word                    bits opposite values in every word
+State coupling that needs       Any two bits of one     Solid or physical background, which
+equal states                    word                    write every bit of a word equal
+Inversion and idempotent        Bits b and b+1 of one   Solid and column backgrounds, each
+coupling                        word                    idempotent subtype in one of them
 =============================== ======================= =========================================
 
 Bits b and b+1 of one word have neighbouring column circuits (write drivers,
@@ -569,17 +619,20 @@ and the pairs on either side of the row decoder (bits 31 and 32 of the
 The BIST is not meant to detect:
 
 * faults between two bits of one word whose indices have the same parity,
-  when the fault needs the two bits in opposite states, because both
-  backgrounds write such bits equal,
-* neighbourhood pattern-sensitive faults, since March C- is not a pattern
-  test and the checkerboard is not a physical one (see below),
+  when the fault needs the two bits in opposite states, because every
+  background writes such bits equal,
+* neighbourhood pattern-sensitive faults in general, since March C- is not a
+  pattern test. The physical background holds every cell opposite to its
+  four neighbours only between elements, and a cell is read in the middle of
+  an element, when one of its neighbours in the address order has already
+  been written,
 * data retention faults, since no element pauses,
 * read disturb faults that need two reads of one cell in a row, since each
   element reads a word once,
 * write disturb faults, since March C- writes a cell only to change it. The
-  first checkerboard element writes over the solid background's zeros, so a
-  cell that a write of 0 over 0 disturbs is detected where A[0] XOR b[0] is
-  0, and a write of 1 over 1 is never tried,
+  column background's first element writes over the solid background's
+  zeros, so a cell that a write of 0 over 0 disturbs is detected where A[0]
+  XOR b[0] is 0, and a write of 1 over 1 is never tried,
 * linked faults in general,
 * faults of the functional port's own path (A_CLK, A_ADDR, A_DIN, A_BM and
   the functional enables), since the BIST drives the BIST port and clock
@@ -608,26 +661,46 @@ columns of a group run 0 to 3 outward from the decoder, and groups are not
 mirrored. The left half holds the lower half of the data bits. This is read
 from the schematic netlists and not from the layout.
 
-With this arrangement the collar's checkerboard does not put opposite values
-in every pair of neighbouring cells:
+Both halves run outward from the decoder, with the two middle bits (31 and
+32 of the 512x64 macro) nearest to it. In the upper half column 3 of bit b's
+group meets column 0 of bit b + 1's group, and in the lower half it meets
+column 0 of bit b - 1's group. Either way the two cells are words 4r + 3 and
+4r of row r. The two middle bits do not meet.
 
-============================== ================================================
-Neighbours                     Values under the checkerboard
-============================== ================================================
-Same group, adjacent columns   Opposite, because the two words differ in A[0]
-Adjacent groups (bits b, b+1)  Equal, because column 3 of one group meets
-                               column 0 of the next
-Same column, adjacent rows     Equal, because the two words differ only in the
-                               row address
-============================== ================================================
+With this arrangement the column background does not put opposite values in
+every pair of neighbouring cells, and the physical background does:
 
-The pattern is therefore a set of column pairs rather than a physical
-checkerboard. The list above still holds, because every pair of neighbouring
-cells belongs to two different words, which March C- covers on either
-background. A physical checkerboard (the value XOR A[0] XOR A[2], with no
-bit term) would write every bit of a word equal, so it would have to be a
-third background next to the present two. That is a change to the
-controller and collar after RTL freeze, left for a later release.
+============================== =============================== ==================
+Neighbours                     Column background               Physical
+                                                               background
+============================== =============================== ==================
+Same group, adjacent columns   Opposite, because the two words Opposite (A[0])
+                               differ in A[0]
+Adjacent groups (bits b, b+1)  Equal, because column 3 of one  Opposite (A[0])
+                               group meets column 0 of the
+                               next
+Same column, adjacent rows     Equal, because the two words    Opposite (A[2])
+                               differ only in the row address
+============================== =============================== ==================
+
+Along a row the cells run in columns 0 to 3 of one group and then 0 to 3 of
+the next, so the column parity A[0] alternates at every step, across group
+boundaries too. Adjacent rows differ in their least row bit A[2], and the
+inverted row bits keep rows adjacent in the address order. Both hold for the
+512x64, 256x48 and 256x32 macros alike, because all three have four columns
+a data bit and the row field from A[2]. The cells on either side of the row
+decoder are not neighbours. The physical background writes every bit of a
+word equal, so it is a third background rather than a replacement for the
+column one, which bits b and b+1 of a word need.
+
+Under the solid and column backgrounds, neighbours of the two equal kinds
+above are opposite only between the write of the first of them in an element
+and the access of the second in the same element. That is at most 7 cycles
+(adjacent rows are 4 words apart, and each word takes a read and a write).
+Under the physical background the two are opposite throughout the time from
+one element's write to the next element's access, which is at least W
+cycles. A slow bridge, which needs the two cells opposite for 16 cycles
+before it acts, is therefore caught only by the physical background.
 
 Fault cases
 ~~~~~~~~~~~
@@ -635,7 +708,7 @@ Fault cases
 The bench injects the list's faults through the project's own models of the
 three macros (``tb/macros``), which behave as the kit's models until a
 plusarg selects a fault (``+sram_fault`` for one fault, ``+sram_fault_passes``
-for the rotation below). The faults are grouped in five classes:
+for the rotation below). The faults are grouped in six classes:
 
 ===== ==================================== ========================================
 Class Fault types                          Subtypes
@@ -655,29 +728,72 @@ Class Fault types                          Subtypes
 4     Bits b and b+1 of one word           AND and OR bridges, state coupling for
                                            each aggressor and victim value,
                                            inversion and idempotent coupling
+5     Slow bridging between physical       AND and OR bridges, each at a group
+      neighbours                           boundary and across adjacent rows
 ===== ==================================== ========================================
 
-Run ``faults`` makes five BIST passes through the TAP with every macro
-selected. In pass p macro i holds one fault of class (p + i) mod 5, so each
+A slow bridge acts only once its two cells have been opposite at 16
+consecutive edges of the macro's clock. A read of either cell then returns
+the AND (or OR) of both, and the stored cells never change. Its subtypes are
+``rbridgeandgroup``, ``rbridgeandrows``, ``rbridgeorgroup`` and
+``rbridgeorrows`` in ``+sram_fault``. With the four-field form
+``+sram_fault=SUBTYPE,INDEX,WORD,BIT`` the model takes the given cell's
+neighbour, word WORD + 4 (WORD - 4 in the top row) across rows, or at a
+group boundary the cell that meets it, for which WORD must lie in column 0
+or 3. The six-field form names both cells, and the model refuses a pair that
+are not neighbours of the subtype's kind.
+
+Run ``faults`` makes six BIST passes through the TAP with every macro
+selected. In pass p macro i holds one fault of class (p + i) mod 6, so each
 macro holds each class once and every pass must end with every fail bit set.
 The subtype is (i + seed) mod the class's number of subtypes, and the cells
 come from a hash of the bench seed, the macro and the pass. A fault-free pass
 of every macro, which must set no fail bit, is the first pass of run
-``bist``.
+``bist``. With ten macros every subtype of classes 0 to 3 and 5 is injected
+in some macro, and 10 of the 12 subtypes of class 4. Faults between bits of
+one word further apart than b and b+1 are not injected.
 
-A pass takes about 10,450 cycles, or about 1.3 s of simulation, and run
-``faults`` takes 6 to 8 s. With it the twelve runs take about 36 s one after
-another on an idle machine, against the bench's 40 s. Sign-off's RTL
-simulation time ranged from 32.5 to 40.7 s on a loaded machine (runs
-faults-1, mutants-3, route-12 and release-1.1), and in the record and
-release runs and in one CI run sign-off counted 41 to 43 s and noted that
-over 40 s slows gate simulation and mutants. Five passes are already at the
-bench's limit, which is not one for each of the list's eleven rows. So the rows are grouped into the
-five classes, every class goes into every macro, and within a class one run
-injects the subtypes that the macro index and seed pick. With ten macros
-every subtype of classes 0 to 3 is injected in some macro, and 10 of the 12
-subtypes of class 4. Faults between bits of one word further apart than b
-and b+1 are not injected.
+Every pass runs to its end and its fail bits are read, whatever the port
+monitors saw. A pass that is not done 1,024 cycles after its nominal length
+(30 x 512 cycles) fails the run and is ended with a core reset declared to
+the monitors, so that the next pass can start. After each pass the testbench
+gives one line for the pass and one for each macro:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Line
+     - Contents
+   * - ``pass P done after N cycles, classes by macro ..., fail bits 0xHHHH,
+       D monitor deviations``
+     - Cycles from the request to the done seen through the TAP (cut off for
+       a pass ended by a core reset), the class that each macro held, the
+       fail bits and the monitors' deviations in the pass
+   * - ``pass P macro I PATH: class C SUBTYPE, fail bit set, no monitor
+       deviation``
+     - The macro's MBIST index and instance, the fault planted (no fault if
+       none), its fail bit (clear (missing) or set (extra) against the
+       expected bit) and its monitor's deviations with the first
+
+The run fails if any pass has a missing or extra fail bit or a monitor
+deviation, or if a macro's window was not seen complete, each with the
+bench's usual failure line. So a patch that changes both the sequence and
+the compares shows its deviations and its escapes in one run.
+
+A pass takes about 15,570 cycles (30 W accesses of the 512-word macros and
+about 210 cycles of request, hold, guards and drain), against 10,450 with
+two backgrounds. On one core run ``faults`` took 15.2 to 16.3 s and run
+``bist`` 9.5 to 10.5 s, against 8.5 to 10.2 s and 7.5 to 10.2 s for release
+1.4's testbench and RTL on the same machine (three repetitions of each with
+the new ones, six with release 1.4's). The twelve runs simulate 2,638 us
+against 2,124 us, 24% more, all of it in runs ``bist`` (583 against 415 us)
+and ``faults`` (803 against 457 us). Sign-off (``--only lock,design,bench
+-j 4``) counted 61 s and 51 s for the twelve runs in two runs on a loaded
+machine, against 55 s for release 1.4's, and noted each as over 40 s, which
+slows gate simulation and mutants. Six passes are the fewest that put every
+class in every macro, so the list's rows stay grouped in classes, and within
+a class one run injects the subtypes that the macro index and seed pick.
 
 Each patch in ``tb/fault_patches`` removes a detecting element or background
 from the controller or the collars, and sign-off's faults check applies it
@@ -714,10 +830,11 @@ The monitor samples the pins at the rising edge of A_BIST_CLK. A window
 begins at an edge where A_BIST_EN is 1 after an edge where it was 0, and ends
 at the first edge where it is 0 again. An access is an edge of the window
 with A_BIST_MEN at 1. Within a window the monitor expects the solid
-background's elements M0 to M5 and then the checkerboard's, each element
-over the macro's W words (upward 0 to W-1, downward W-1 to 0) with the
-element's operations at each address in order. So a pass is 20 W accesses,
-10,240 for a 512-word macro and 5,120 for a 256-word one. A read has
+background's elements M0 to M5, then the column background's and then the
+physical background's, each element over the macro's W words (upward 0 to
+W-1, downward W-1 to 0) with the element's operations at each address in
+order. So a pass is 30 W accesses, 15,360 for a 512-word macro and 7,680 for
+a 256-word one. A read has
 A_BIST_REN at 1 and A_BIST_WEN at 0, and a write the reverse. A write's
 A_BIST_BM is all ones and its A_BIST_DIN is the word given above for its
 address, element and background. Edges without an access may fall anywhere
@@ -726,14 +843,14 @@ in a window.
 These are deviations:
 
 * an access whose operation, address, mask or written word differs from the
-  next one expected, and any access after the checkerboard's M5,
+  next one expected, and any access after the physical background's M5,
 * X or Z on A_BIST_EN at any edge, on A_BIST_MEN within a window, and on
   A_BIST_WEN, A_BIST_REN and A_BIST_ADDR at an access (A_BIST_DIN and
   A_BIST_BM at a write),
 * A_MEN or A_BIST_MEN at 1 (or unknown) at the edge before or the edge after
   a change of A_BIST_EN, which the datasheet forbids,
 * a window that has accesses but ends before the last access of the
-  checkerboard's M5,
+  physical background's M5,
 * a window without an access in a macro that the run selected, and a window
   with an access in one that it did not.
 
@@ -747,8 +864,13 @@ nothing, because a BIST run overwrites every word of a selected macro
 anyway.
 
 The first deviation of a window is reported with $error, naming the macro
-instance, background, element, address and, for a written word, the bits
-that differ. The monitor then stops judging that window. Every window ends
+instance, background (solid, column or physical), element, address and, for
+a written word, the bits that differ. The monitor then stops judging that
+window. In run ``faults`` the testbench has the monitors report with
+$display instead, because Verilator stops at the first $error and the run
+must go on to read the fail bits. Each monitor also counts its deviations by
+MBIST index and keeps the first, which the testbench prints in the macro's
+line of the pass. Every window ends
 with one line that names the macro and says whether its sequence was seen
 complete (with the accesses counted), had no access, ended early under a
 declared reset, or began before the monitors were armed. The testbench arms
@@ -788,9 +910,26 @@ the next, so nothing was changed to make up for it. The bench stays about
 at sign-off's 40 s, as it was before the monitor.
 
 Each kind of deviation is seen to fail in the monitor's own bench
-(``tests/sram_monitor_tb.sv``, 24 cases in ``make lockstep``, each bad case
+(``tests/sram_monitor_tb.sv``, 33 cases in ``make lockstep``, each bad case
 on the deviation that it must give, under Icarus and Verilator, or under
-Icarus alone for unknown values). Four more patches in ``tb/fault_patches``
+Icarus alone for unknown values). Nine of them spoil the physical
+background: a wrong written bit, a cleared mask bit, the column pattern or a
+pattern without the A[2] term written in its place, M3 run upward, a window
+that ends after its M4 or after the column background's M5, an access after
+the column background's M5 where the physical M0 must begin, and (under
+Icarus alone) an unknown written bit.
+
+The fault bench (``tests/sram_fault_tb.sv`` in ``make lockstep``) runs March
+C- over the three backgrounds, injects each of the 37 subtypes in each macro
+and sees the reads change. It injects each slow bridge in each macro over
+the solid and column backgrounds alone and sees every read as written. A
+hold case writes the two words equal, sets them apart with one write and
+reads the first word a given number of cycles later, once with each value,
+and the bridge must be seen after 16 and 40 cycles and missed after 15.
+``make lockstep-broken`` moves the threshold to 15, 17 and 1 cycles in
+copies of the model and sees the hold and escape cases fail.
+
+Four more patches in ``tb/fault_patches``
 change the stimulus that the collars give, each written so that every
 compare still agrees with what was written and no fail bit is set.
 Sign-off's faults check requires run ``bist`` to fail on each. Before the
@@ -822,7 +961,12 @@ flops and do not mix clock domains. Clock gates are sg13g2_slgcp_1 with their
 test enable on scan_en, and test_mode bypasses the reset synchronizers. The
 scan ports are declared in the RTL and stitched by the flow. Their number is
 set at the first synthesis to the sum over the clock domains of
-ceil(flops / 550).
+ceil(flops / 550). The flow stitches the chains by location after global
+placement, so that placement repair sees their wires, and stitches them
+again in the order of the clock tree once the tree is built, so that each
+leaf's registers follow one another. A shift hop whose two clock paths part
+at the clock port or at a clock gate keeps little of the clock reconvergence
+credit and far more often needs a hold buffer.
 
 Floorplan
 ---------
@@ -923,6 +1067,90 @@ legalizing, and the legalizer runs again around it. On release 1.4's
 netlist this brought back one spine inverter that had gone 38 um into a
 channel. Cells that later stages add go beside their loads. Over the macros only Metal5 and TopMetal1 are free
 for routing.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries groups of spare cells, so that a logic fix found after
+tape-out can be made by a change of the metal layers alone. A stage between
+scan stitching and the repair after placement (``flow/spare_cells.tcl``)
+places the groups on the globally placed scan netlist. Each group is one row
+segment of abutted cells, fixed (FIRM) so that legalization and detailed
+placement keep it, and every name in it begins with ``spare_`` and the
+group's number.
+
+======================== ================== ========== ========================
+Cell                     Master             Area (um2) Connection
+======================== ================== ========== ========================
+``spare_N_tie_0``        sg13g2_tielo       7.26       Drives the first 8 inputs
+``spare_N_flop``         sg13g2_sdfrbpq_1   63.50      D, SCD, SCE, CLK and
+                                                       RESET_B tied low
+``spare_N_nand``         sg13g2_nand2_1     7.26       Inputs tied low
+``spare_N_nor``          sg13g2_nor2_1      7.26       Inputs tied low
+``spare_N_inverter_0``   sg13g2_inv_1       5.44       Input tied low
+``spare_N_inverter_1``   sg13g2_inv_1       5.44       Input tied low
+``spare_N_mux``          sg13g2_mux2_1      18.14      Inputs tied low
+``spare_N_buffer``       sg13g2_buf_1       7.26       Input tied low
+``spare_N_tie_1``        sg13g2_tielo       7.26       Drives the other 7 inputs
+Group                                       128.82     15 inputs, outputs open
+======================== ================== ========== ========================
+
+The flop is the scan flop that the floorplan swaps in, and the gates are the
+drive-1 cells of their functions, none of them on the flow's dont_use list.
+The group's 15 inputs are shared between two tie cells in runs of at most 8,
+Liberty's fanout limit, as the repair stage shares the synthesis ties.
+RESET_B is tied low as well, so that the flop holds 0 and no simulation
+starts it at X. Every output is left open.
+
+Every cell but the flop is dont_touch, so that repair neither sizes nor
+removes it. The flop must not be dont_touch, because the tree builder
+disconnects the clock pin of every register that it reaches and stops on a
+dont_touch one (ODB-0370). Its clock pin is tied instead, which keeps it off
+every clock tree, and since the stage runs after stitching it is in no scan
+chain. The floorplan check and the scan shift simulation leave out a scan
+flop whose clock pin is on a tie cell, and the repair stage's tie sharing
+leaves the groups' dont_touch ties alone. Note that an ECO must clear
+dont_touch on a cell before it can reconnect its pins.
+
+The groups serve the units whose logic is most likely to change after
+tape-out:
+
+* control: tile control, read master, edge walker with its span generators,
+  triangle setup and row loader (``rect_tile_control``, ``rect_read_master``,
+  ``rect_edge_walker``, ``rect_span_generator``, ``rect_triangle_setup``,
+  ``rect_row_loader``)
+* the register file (``rect_register_file``)
+* the MBIST controller (``rect_mbist_controller``)
+* the output packer (``rect_output_packer``)
+
+The row tags and stall, the lanes, the line cache and the projection unit
+have no groups of their own. The row tags sit between the walker and the row
+loader, so most of their registers are near a group anyway.
+
+Every register of these units must have a group centre within the spare
+reach (``SPARE_REACH``, 112 um) of its own centre. The stage covers the
+registers greedily: it places a group at the point of a 20 um grid that
+reaches most uncovered registers, snaps it to the nearest free row segment
+and counts from the snapped place, until every register is covered, and then
+drops any group whose registers all have another group within reach. Row
+segments stop short of the macros, so no group lies in a macro halo. A group
+also keeps out of the blockages between the macro pairs and out of each
+channel fence and the 20 um beyond it, within which the repair stages and
+the floorplan check count a cell as the channel's. The spine fence is no
+keep-out, because five of the nine units live in it.
+
+The count follows from the area budget. Spare cells and their ties may take
+at most 6,000 um2, which is 46 groups of 128.82 um2. At a reach of 100 um
+the cover of the 2,612 registers (route-16) took 52 groups, 6,699 um2, and
+at 110 um 47 groups. At 112 um it takes 43 groups, 387 cells and 5,539 um2:
+18 groups in the spine and 25 in the north band. Legalization moves the
+registers by a few um, and the floorplan check allows 10% beyond the reach
+(123.2 um) on the placed database.
+
+The stage writes ``reports/spare_cells.txt`` from the database, and the
+floorplan check compares every later database with it: each listed cell
+must be there with its master and place, fixed, dont_touch unless it is the
+flop, with its inputs on its group's ties and its outputs open.
 
 Channel routing budget
 ~~~~~~~~~~~~~~~~~~~~~~

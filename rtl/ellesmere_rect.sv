@@ -272,6 +272,7 @@ module ellesmere_rect #(
   ) u_mbist (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .request(mbist_request),
     .request_select(mbist_select),
     .request_inject(mbist_inject),

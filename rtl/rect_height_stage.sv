@@ -266,6 +266,7 @@ module rect_height_stage (
   rect_sram_256x32 u_sram (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .read(read),
     .write(memory_write),
     .address(memory_address),

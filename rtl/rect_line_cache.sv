@@ -39,6 +39,7 @@ module rect_line_cache (
     rect_sram_512x64 u_sram (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .read(read[k]),
       .write(bank_write),
       .address(bank_address),

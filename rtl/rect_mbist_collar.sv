@@ -6,6 +6,7 @@ module rect_mbist_collar #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic bist_enable,
   input  rect_pkg::bist_bus_t bist_bus,
@@ -40,8 +41,34 @@ module rect_mbist_collar #(
   logic [DATA_W-1:0] observed;
   logic fail_q;
 
+  logic gate_enable;
+  logic gated_clk;
+  logic collar_clk;
+
+  // Clock the collar only for its own runs, every clear and the reset
+  // The clear opens every collar, so that an unselected collar drops its select and its fail flag
+  // before the run begins. The synchronous reset needs an edge, so it opens the gate too.
+  assign gate_enable = (bist_bus.running & bist_select) | bist_clear | ~rst_n;
+
+  rect_clock_gate u_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // Check that the collar clock pulses only where its enable terms call for it
+  // The checker gets its own copy of the terms, so that a fault in the gate's enable shows.
+  rect_gate_check u_gate_check (
+    .clk(clk),
+    .scan_en(scan_en),
+    .expected((bist_bus.running & bist_select) | bist_clear | ~rst_n),
+    .gated_clk(gated_clk),
+    .checked_clk(collar_clk)
+  );
+
   // Retime the broadcast at the macro
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     if (!rst_n) begin
       bus_q <= '0;
       select_q <= 1'b0;
@@ -65,9 +92,18 @@ module rect_mbist_collar #(
   assign access = bist_enable & select_q & in_range;
 
   // Build the background word
+  // The column background alternates with A[0] and the bit index. The physical one alternates
+  // with A[0] along a row and A[2] between rows, the same for every bit of the word.
   always_comb begin
     for (int bit_index = 0; bit_index < DATA_W; bit_index++) begin
-      pattern[bit_index] = bus_q.polarity ^ (bus_q.checkerboard & (bus_q.address[0] ^ bit_index[0]));
+      case (bus_q.background)
+        rect_pkg::BACKGROUND_COLUMN:
+          pattern[bit_index] = bus_q.polarity ^ bus_q.address[0] ^ bit_index[0];
+        rect_pkg::BACKGROUND_PHYSICAL:
+          pattern[bit_index] = bus_q.polarity ^ bus_q.address[0] ^ bus_q.address[2];
+        default:
+          pattern[bit_index] = bus_q.polarity;
+      endcase
     end
   end
 
@@ -80,7 +116,7 @@ module rect_mbist_collar #(
   assign macro_bist_data_in = pattern;
 
   // Carry the expected word alongside the read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     if (!rst_n) begin
       check_read_q <= 1'b0;
       check_data_q <= 1'b0;
@@ -90,7 +126,7 @@ module rect_mbist_collar #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     if (access & bus_q.read) begin
       expect_read_q <= pattern;
     end
@@ -101,10 +137,11 @@ module rect_mbist_collar #(
   end
 
   // Compare and hold the fail flag
-  // The flag has no reset, so that a core reset leaves the result of the last run readable.
+  // The flag has no reset, because the clear of the next run sets it. A core reset clears done, and
+  // the TAP shows the fail bits only while done is high, so a reset hides them until that run ends.
   assign observed = capture_q ^ {{(DATA_W-1){1'b0}}, inject_q};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     if (bist_clear) begin
       fail_q <= 1'b0;
     end else if (check_data_q && observed != expect_data_q) begin

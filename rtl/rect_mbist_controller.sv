@@ -5,6 +5,7 @@ module rect_mbist_controller #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic request,
   input  logic [MACROS-1:0] request_select,
@@ -55,7 +56,10 @@ module rect_mbist_controller #(
   logic clear_q;
   logic bist_enable_reg;
 
-  logic checkerboard_q;
+  logic sequence_clk;
+  logic gated_sequence_clk;
+
+  logic [1:0] background_q;
   logic [2:0] element_q;
   logic second_q;
   logic [8:0] step_q;
@@ -124,6 +128,7 @@ module rect_mbist_controller #(
 
       case (phase_q)
         IDLE: begin
+          count_q <= '0;
           if (request_sync && seen_low_q && !acknowledge_q) begin
             phase_q <= WAIT_GRANT;
           end
@@ -175,9 +180,27 @@ module rect_mbist_controller #(
   assign bist_enable = bist_enable_reg;
   assign bist_clear = clear_q;
 
+  // Clock the sequencer, the broadcast and the fail retime only while busy
+  // These registers are zero or unchanged outside a run, and the reset needs an edge.
+  rect_clock_gate u_sequence_gate (
+    .clk(clk),
+    .enable(busy | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(gated_sequence_clk)
+  );
+
+  // Check that the sequencer clock pulses only while busy or in reset
+  rect_gate_check u_sequence_check (
+    .clk(clk),
+    .scan_en(scan_en),
+    .expected(phase_q != IDLE || !rst_n),
+    .gated_clk(gated_sequence_clk),
+    .checked_clk(sequence_clk)
+  );
+
   // March C- operation table
   // Elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0.
-  // Each runs over the solid background first and then the checkerboard.
+  // Each runs over the solid background, then the column background and then the physical one.
   always_comb begin
     operation_write = element_q == 3'd0 || second_q;
     case (element_q)
@@ -186,17 +209,17 @@ module rect_mbist_controller #(
       default: operation_polarity = 1'b0;
     endcase
     operation_address = (element_q == 3'd3 || element_q == 3'd4) ? ~step_q : step_q;
-    last_operation = checkerboard_q && element_q == 3'd5 && step_q == '1;
+    last_operation = background_q == rect_pkg::BACKGROUND_PHYSICAL && element_q == 3'd5 && step_q == '1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (!rst_n) begin
-      checkerboard_q <= 1'b0;
+      background_q <= rect_pkg::BACKGROUND_SOLID;
       element_q <= '0;
       second_q <= 1'b0;
       step_q <= '0;
     end else if (phase_q != MARCH) begin
-      checkerboard_q <= 1'b0;
+      background_q <= rect_pkg::BACKGROUND_SOLID;
       element_q <= '0;
       second_q <= 1'b0;
       step_q <= '0;
@@ -208,7 +231,7 @@ module rect_mbist_controller #(
       if (step_q == '1) begin
         if (element_q == 3'd5) begin
           element_q <= '0;
-          checkerboard_q <= 1'b1;
+          background_q <= background_q + 2'd1;
         end else begin
           element_q <= element_q + 3'd1;
         end
@@ -217,7 +240,7 @@ module rect_mbist_controller #(
   end
 
   // Register the broadcast
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (!rst_n) begin
       bus_q <= '0;
     end else if (phase_q == MARCH) begin
@@ -225,20 +248,25 @@ module rect_mbist_controller #(
       bus_q.write <= operation_write;
       bus_q.read <= !operation_write;
       bus_q.polarity <= operation_polarity;
-      bus_q.checkerboard <= checkerboard_q;
+      bus_q.background <= background_q;
       bus_q.compare <= !operation_write;
+      bus_q.running <= 1'b0;
     end else begin
       bus_q <= '0;
     end
   end
 
-  assign bist_bus = bus_q;
+  // Send the run flag beside the registered operation, for the collars' clock gates
+  always_comb begin
+    bist_bus = bus_q;
+    bist_bus.running = running;
+  end
   assign bist_select = select_q;
   assign bist_inject = inject_q;
 
   // Retime the fail flags for the TAP
-  // No reset here, because the flags must stay readable after a core reset.
-  always_ff @(posedge clk) begin
+  // No reset here, as in the collars, whose flags the next run's clear sets.
+  always_ff @(posedge sequence_clk) begin
     fail_q <= bist_fail;
   end
 

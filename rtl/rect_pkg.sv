@@ -22,8 +22,14 @@ package rect_pkg;
     logic write;
     logic read;
     logic polarity;
-    logic checkerboard;
+    logic [1:0] background;
     logic compare;
+    logic running;
   } bist_bus_t;
+
+  // Backgrounds of the March passes
+  localparam logic [1:0] BACKGROUND_SOLID = 2'd0;
+  localparam logic [1:0] BACKGROUND_COLUMN = 2'd1;
+  localparam logic [1:0] BACKGROUND_PHYSICAL = 2'd2;
 
 endpackage

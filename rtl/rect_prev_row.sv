@@ -115,6 +115,7 @@ module rect_prev_row (
   rect_sram_256x48 u_sram (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .read(read),
     .write(write),
     .address(post_q),

@@ -3,6 +3,7 @@
 module rect_sram_256x48 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic read,
   input  logic write,
@@ -31,6 +32,7 @@ module rect_sram_256x48 (
   ) u_collar (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .bist_enable(bist_enable),
     .bist_bus(bist_bus),
     .bist_select(bist_select),

@@ -7,17 +7,18 @@ synth = "build/flow/results/1_synth.v"
 odb = "build/flow/results/6_final.odb"
 gds = "build/flow/results/6_final.gds"
 
-# Release 1.3 targets
-# Power and cell area come down by 15% and 5% from release 1.2 (89.06 mW, 1,103,300 um2), and no
-# setup or hold margin of release 1.2 (0.1936 and 0.0479 ns, rounded down) is given away. Sign-off's
-# setup_slack_ns and hold_slack_ns are already the worst over every mode and corner.
+# Release 1.5 goals
+# Power is release 1.4's 65.35 mW less most of the BIST collars' 6.18 mW, which their
+# clock gates remove. Cell area is release 1.4's goal of 1,048,000 um2 and at most 6,000 um2 of spare
+# cells. No setup or hold margin of release 1.2 (0.1936 and 0.0479 ns, rounded down) is given away.
+# Sign-off's setup_slack_ns and hold_slack_ns are already the worst over every mode and corner.
 [[goal]]
 figure = "power_mw"
-max = 75.7
+max = 61.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 1048000
+max = 1054000
 
 [[goal]]
 figure = "setup_slack_ns"
@@ -73,6 +74,11 @@ reason = "scan flops are swapped and stitched by the flow after synthesis"
 [[mutants.keep]]
 module = "rect_capture_check"
 reason = "a wire and an assertion: each line-cache capture clock must pulse exactly in the cycle after its bank's read"
+
+# BIST clock checker
+[[mutants.keep]]
+module = "rect_gate_check"
+reason = "a wire and an assertion: each BIST collar and sequencer clock must pulse exactly where its gate's enable terms call for it"
 
 # Fixed port bits
 [[allow]]

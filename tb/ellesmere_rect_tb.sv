@@ -1816,14 +1816,14 @@ module ellesmere_rect_tb;
     check(u_sink.tiles_seen == 2, $sformatf("%0d tiles seen, expected 2", u_sink.tiles_seen));
   endtask
 
-  // In the models' rotation macro i holds a fault of class (pass + i) mod 5
-  localparam int FAULT_CLASSES = 5;
-  localparam int FAULT_PASSES = 5;
+  // In the models' rotation macro i holds a fault of class (pass + i) mod 6
+  localparam int FAULT_PASSES = 6;
 
-  // A pass is ten operations a word over 512 addresses for each of two backgrounds. The limit
-  // adds the request synchronizer, the hold before the enable, the guards and the drain.
-  localparam longint BIST_PASS_CYCLES = 2 * 10 * 512;
-  localparam longint BIST_PASS_LIMIT = BIST_PASS_CYCLES + 256;
+  // A pass is ten operations a word over 512 addresses for each of three backgrounds. The limit
+  // adds the request synchronizer, the hold before the enable, the guards and the drain, with room
+  // to spare, so that a pass that does not end is cut off well before the next pass is due.
+  localparam longint BIST_PASS_CYCLES = 3 * 10 * 512;
+  localparam longint BIST_PASS_LIMIT = BIST_PASS_CYCLES + 1024;
 
   // Macro and subtype of +sram_fault=SUBTYPE,INDEX,WORD,BIT, or index -1
   task automatic single_fault(output int index, output string subtype);
@@ -1851,17 +1851,55 @@ module ellesmere_rect_tb;
     index = text.substr(first + 1, second - 1).atoi();
   endtask
 
+  // Give one macro's line of a faults pass: what was planted, its fail bit and the monitor's deviations
+  task automatic report_macro(input int pass, input int macro, input bit fail_bit, input bit expected_bit,
+                              input int deviations_seen);
+    string path;
+    string planted;
+    string flag;
+    string deviation;
+    path = macro_name[macro];
+    if (path == "")
+      path = "(no model)";
+    if (planted_class[macro] >= 0)
+      planted = $sformatf("class %0d %s", planted_class[macro], planted_subtype[macro]);
+    else
+      planted = "no fault";
+    if (fail_bit && fail_bit == expected_bit)
+      flag = "set";
+    else if (fail_bit)
+      flag = "set (extra)";
+    else if (fail_bit == expected_bit)
+      flag = "clear";
+    else
+      flag = "clear (missing)";
+    if (deviations_seen == 0)
+      deviation = "no monitor deviation";
+    else if (deviations_seen == 1)
+      deviation = $sformatf("1 monitor deviation, %s", first_deviation[macro]);
+    else
+      deviation = $sformatf("%0d monitor deviations, the first %s", deviations_seen, first_deviation[macro]);
+    $display("[%0t] %s: pass %0d macro %0d %s: %s, fail bit %s, %s", $time, run_name, pass, macro, path,
+             planted, flag, deviation);
+  endtask
+
   // BIST passes over every macro while the models inject faults
+  // Every pass runs to its end and reads the fail bits, so the monitors report deviations without stopping
+  // the simulation, and the run fails at the end on a missing or extra fail bit or a deviation.
   task automatic test_faults();
     logic [13:0] every;
     logic [13:0] expected;
     bit rotation;
     int single_index;
     string single_subtype;
+    int macros;
+    int deviations_before [0:13];
     measure_lanes();
-    every = 14'((1 << (status_length - 2)) - 1);
+    macros = status_length - 2;
+    every = 14'((1 << macros) - 1);
     rotation = $test$plusargs("sram_fault_passes");
     single_fault(single_index, single_subtype);
+    deviations_stop = 1'b0;
 
     // Every selected macro that holds a fault must report it
     if (rotation)
@@ -1883,6 +1921,15 @@ module ellesmere_rect_tb;
       logic [13:0] fail_bits;
       longint start;
       string classes;
+      string ending;
+      int pass_deviations;
+      bit finished;
+
+      // Clear the monitors' first deviations and take their counts
+      for (int macro = 0; macro < macros; macro++) begin
+        first_deviation[macro] = "";
+        deviations_before[macro] = macro_deviations[macro];
+      end
 
       bist_request(every, 1'b0, 1'b1);
       start = clk_cycle;
@@ -1900,22 +1947,43 @@ module ellesmere_rect_tb;
         jtag_data(status_length, 64'h0, data_out);
         status = data_out[15:0];
       end while (!status[1] && clk_cycle - start <= BIST_PASS_LIMIT);
+      finished = status[1] && !status[0];
+
+      // End a pass that did not finish with a core reset, declared to the monitors, so that the next can run
+      // The TAP gives the fail bits only with done, so such a pass reads none and reports them missing.
+      if (!finished) begin
+        fail($sformatf("faults pass %0d: not done after %0d cycles, MBIST_STATUS 0x%04h, ended by rst_n", pass,
+                       BIST_PASS_LIMIT, status));
+        early_end_allowed = 1'b1;
+        pulse_core_reset();
+        repeat (64) @(posedge clk);
+        early_end_allowed = 1'b0;
+        bist_status(status);
+      end
       fail_bits = status[15:2] & every;
 
+      // Report every macro
       classes = "";
-      for (int macro = 0; macro < status_length - 2; macro++)
-        classes = {classes, rotation ? $sformatf(" %0d", (pass + macro) % FAULT_CLASSES)
-                                     : macro == single_index ? " x" : " -"};
-      $display("[%0t] %s: pass %0d done after %0d cycles, classes by macro%s, fail bits 0x%04h",
-               $time, run_name, pass, clk_cycle - start, classes, fail_bits);
-      if (!status[1] || status[0])
-        fail($sformatf("faults pass %0d: not done after %0d cycles, MBIST_STATUS 0x%04h", pass,
-                       BIST_PASS_LIMIT, status));
-      else
-        check(fail_bits == expected,
-              $sformatf("faults pass %0d: fail bits 0x%04h, expected 0x%04h, missing 0x%04h, extra 0x%04h",
-                        pass, fail_bits, expected, expected & ~fail_bits, fail_bits & ~expected));
-      monitor_runs(1, $sformatf("faults pass %0d", pass));
+      pass_deviations = 0;
+      for (int macro = 0; macro < macros; macro++) begin
+        classes = {classes, planted_class[macro] >= 0 ? $sformatf(" %0d", planted_class[macro]) : " -"};
+        pass_deviations += macro_deviations[macro] - deviations_before[macro];
+      end
+      ending = "done";
+      if (!finished)
+        ending = "cut off";
+      $display("[%0t] %s: pass %0d %s after %0d cycles, classes by macro%s, fail bits 0x%04h, %0d monitor deviations",
+               $time, run_name, pass, ending, clk_cycle - start, classes, fail_bits, pass_deviations);
+      for (int macro = 0; macro < macros; macro++)
+        report_macro(pass, macro, fail_bits[macro], expected[macro],
+                     macro_deviations[macro] - deviations_before[macro]);
+
+      check(fail_bits == expected,
+            $sformatf("faults pass %0d: fail bits 0x%04h, expected 0x%04h, missing 0x%04h, extra 0x%04h",
+                      pass, fail_bits, expected, expected & ~fail_bits, fail_bits & ~expected));
+      check(pass_deviations == 0, $sformatf("faults pass %0d: %0d port monitor deviations", pass, pass_deviations));
+      if (finished)
+        monitor_runs(1, $sformatf("faults pass %0d", pass));
 
       bist_request(every, 1'b0, 1'b0);
     end

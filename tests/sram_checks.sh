@@ -15,9 +15,10 @@ models="$monitor tb/macros/rect_sram_model.sv tb/macros/RM_IHPSG13_1P_512x64_c2_
 verilator_flags="--binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
   --x-initial unique --x-assign unique"
 indices="+sram_index_256x32=0 +sram_index_256x48=1 +sram_index_512x64=2"
+resistive="rbridgeandgroup rbridgeandrows rbridgeorgroup rbridgeorrows"
 subtypes="saf0 saf1 tfup tfdown rdf irf afnone afalias afmulti cfinup cfindown cfidup0 cfidup1 cfiddown0 cfiddown1
   cfst00 cfst01 cfst10 cfst11 bridgeand bridgeor wbridgeand wbridgeor wcfst00 wcfst01 wcfst10 wcfst11 wcfinup
-  wcfindown wcfidup0 wcfidup1 wcfiddown0 wcfiddown1"
+  wcfindown wcfidup0 wcfidup1 wcfiddown0 wcfiddown1 $resistive"
 status=0
 
 fail() {
@@ -67,11 +68,22 @@ build_fault_bench() {
 }
 
 # Give the cells of a directed fault in one macro
+# Word 7 bit 3 meets word 4 bit 2 at a group boundary, and word 5 lies a row below word 9.
 fault_cells() {
   case $1 in
     saf*|tf*|rdf|irf|afnone|wbridge*|wcf*|bridgeand) echo "5,3" ;;
     bridgeor) echo "5,3,1,3" ;;
+    rbridge*group) echo "7,3" ;;
+    rbridge*rows) echo "5,3" ;;
     *) echo "5,3,9,7" ;;
+  esac
+}
+
+# Give the two words of a resistive bridge's hold case, the word read first
+hold_words() {
+  case $1 in
+    rbridge*group) echo "7,4" ;;
+    *) echo "9,5" ;;
   esac
 }
 
@@ -94,25 +106,34 @@ plain both -
 idle_unselected both -
 reset_early both -
 unarmed both -
-bit_flip both u_256x48\..* checkerboard M0 write at address 0, written word differs in bits 0x000000000020
+bit_flip both u_256x48\..* column checkerboard M0 write at address 0, written word differs in bits 0x000000000020
 order both u_512x64\..* solid M4 expected read at address 511, seen read at address 0$
 dropped both u_512x64\..* solid M2 expected read at address 0, seen read at address 511$
 short_range both u_256x32\..* solid M0 expected write at address 128, seen read at address 0$
 early_end both u_256x32\..* window ended with no core reset declared, solid M2 expected
 read_for_write both u_512x64\..* solid M1 expected write at address 3, seen read at address 3$
-write_through both u_256x48\..* checkerboard M2 expected write at address 7, seen write-through at address 7$
+write_through both u_256x48\..* column checkerboard M2 expected write at address 7, seen write-through at address 7$
 mask both u_256x32\..* solid M3 write at address 100, mask bits 0x00000200 not at 1
 guard_rise both u_512x64\..* A_BIST_MEN at 1 at the edge after the rise of A_BIST_EN
 guard_fall both u_256x48\..* A_BIST_MEN at 1 at the edge before the fall of A_BIST_EN
 men_before both u_256x48\..* A_MEN at 1 at the edge before the rise of A_BIST_EN
 men_after both u_256x32\..* A_MEN at 1 at the edge after the fall of A_BIST_EN
-extra both u_512x64\..* access after checkerboard M5, seen read at address 0$
+extra both u_512x64\..* access after physical checkerboard M5, seen read at address 0$
 idle_selected both u_256x48\..* no access in a macro that the run selected$
 busy_unselected both u_256x32\..* access in a macro that the run did not select, seen write at address 0$
-x_address icarus u_512x64\..* checkerboard M3 expected read at address 200, seen read at address [xX]$
+physical_bit_flip both u_256x32\..* physical checkerboard M2 write at address 6, written word differs in bits 0x00020000
+physical_mask both u_256x48\..* physical checkerboard M4 write at address 130, mask bits 0x800000000000 not at 1
+physical_as_column both u_256x48\..* physical checkerboard M0 write at address 0, written word differs in bits 0xaaaaaaaaaaaa
+physical_no_row_term both u_512x64\..* physical checkerboard M0 write at address 4, written word differs in bits 0xffffffffffffffff
+physical_order both u_256x48\..* physical checkerboard M3 expected read at address 255, seen read at address 0$
+physical_no_m5 both u_256x32\..* window ended with no core reset declared, physical checkerboard M5 expected read at address 0, 7424 accesses$
+two_backgrounds both u_512x64\..* window ended with no core reset declared, physical checkerboard M0 expected write at address 0, 10240 accesses$
+column_extra both u_256x32\..* physical checkerboard M0 expected write at address 0, seen read at address 0$
+x_address icarus u_512x64\..* column checkerboard M3 expected read at address 200, seen read at address [xX]$
 x_data icarus u_256x48\..* solid M0 write at address 9, written word differs in bits 0x010000000000
-x_men icarus u_256x32\..* A_BIST_MEN at x, checkerboard M0 expected write at address 0$
-x_enable icarus u_256x48\..* A_BIST_EN at x, checkerboard M0 expected write at address 0$
+x_physical_data icarus u_256x32\..* physical checkerboard M1 write at address 21, written word differs in bits 0x00000001
+x_men icarus u_256x32\..* A_BIST_MEN at x, column checkerboard M0 expected write at address 0$
+x_enable icarus u_256x48\..* A_BIST_EN at x, column checkerboard M0 expected write at address 0$
 x_enable_idle icarus u_512x64\..*: A_BIST_EN at x outside a window$
 EOF
 }
@@ -239,11 +260,47 @@ lockstep() {
     position=$((position + 1))
   done
 
+  # See the resistive bridges escape the solid and column backgrounds alone
+  echo "sram checks: resistive bridges over the solid and column backgrounds only"
+  for subtype in $resistive; do
+    seen=""
+    for index in 0 1 2; do
+      for simulator in verilator icarus; do
+        log=$out/fault_${subtype}_${index}_two_$simulator.log
+        if run_fault $simulator $log +sram_fault=$subtype,$index,$(fault_cells $subtype) +faulty=$index \
+          +backgrounds=2 +escapes; then
+          seen="$seen $(grep "escape expected" $log | awk '{print $5}') $simulator,"
+        else
+          fail "FAIL, $subtype in macro $index under $simulator seen with two backgrounds ($log)"
+        fi
+      done
+    done
+    echo "sram checks: $subtype escapes with two backgrounds in${seen%,}"
+  done
+
+  # See a resistive bridge act after 16 cycles apart and not after 15
+  echo "sram checks: resistive bridges held apart 15, 16 and 40 cycles"
+  for subtype in $resistive; do
+    for cycles in 15 16 40; do
+      for simulator in verilator icarus; do
+        index=$(( (cycles + ${#subtype}) % 3 ))
+        log=$out/fault_${subtype}_hold${cycles}_$simulator.log
+        if run_fault $simulator $log +sram_fault=$subtype,$index,$(fault_cells $subtype) +faulty=$index \
+          +hold=$cycles,$(hold_words $subtype); then
+          echo "sram checks: $subtype held $cycles cycles in macro $index under $simulator," \
+            "$(grep "^fault bench: pass 0 .*(fault" $log | sed 's/^fault bench: pass 0 //')"
+        else
+          fail "FAIL, $subtype held $cycles cycles in macro $index under $simulator ($log)"
+        fi
+      done
+    done
+  done
+
   # Rotate through the classes, each macro faulty in every pass
-  echo "sram checks: rotation over 30 passes (Verilator) and 5 passes (Icarus)"
+  echo "sram checks: rotation over 30 passes (Verilator) and 6 passes (Icarus)"
   for simulator in verilator icarus; do
     passes=30
-    [ $simulator = icarus ] && passes=5
+    [ $simulator = icarus ] && passes=6
     log=$out/fault_rotation_$simulator.log
     if run_fault $simulator $log +sram_fault_passes +passes=$passes +seed=1; then
       echo "sram checks: $simulator rotation, $(grep -c "^sram fault:" $log) faults injected," \
@@ -253,6 +310,16 @@ lockstep() {
       fail "FAIL, $simulator rotation ($log)"
     fi
   done
+
+  # Rotate without the physical background, where only the resistive bridges escape
+  log=$out/fault_rotation_two_verilator.log
+  if run_fault verilator $log +sram_fault_passes +passes=12 +seed=2 +backgrounds=2; then
+    echo "sram checks: verilator rotation with two backgrounds, $(grep -c "escape expected" $log) resistive" \
+      "bridges escaped, the other $(grep -c "(fault expected)" $log) faults read back changed"
+  else
+    grep "ERROR" $log
+    fail "FAIL, verilator rotation with two backgrounds ($log)"
+  fi
 
   # See the random start fill the arrays
   for start in "+verilator+rand+reset+2 +verilator+seed+1" "+verilator+rand+reset+2 +verilator+seed+2" \
@@ -326,6 +393,28 @@ broken() {
     tail -5 $dir/fault.log
     fail "FAIL, the fault bench passed a model whose saf1 does nothing"
   fi
+
+  # Move the resistive bridges' threshold, and see the hold and escape cases fail
+  for cycles in 15 17 1; do
+    dir=$out/broken/bridge_$cycles
+    break_core "s/localparam int BRIDGE_CYCLES = 16;/localparam int BRIDGE_CYCLES = $cycles;/" $dir/rect_sram_model.sv
+    echo "sram checks: fault bench on a model with the resistive bridge threshold at $cycles"
+    iverilog -g2012 -s sram_fault_tb -o $dir/fault.vvp $monitor tests/sram_fault_tb.sv $dir/rect_sram_model.sv \
+      tb/macros/RM_IHPSG13_1P_*.sv > $dir/build.log 2>&1 || { cat $dir/build.log; exit 1; }
+    case $cycles in
+      15) request="+sram_fault=rbridgeandgroup,2,7,3 +faulty=2 +hold=15,7,4" ;;
+      17) request="+sram_fault=rbridgeorrows,0,5,3 +faulty=0 +hold=16,9,5" ;;
+      1) request="+sram_fault=rbridgeandrows,1,5,3 +faulty=1 +backgrounds=2 +escapes" ;;
+    esac
+    vvp -n $dir/fault.vvp $indices $request > $dir/fault.log 2>&1
+    if grep -q "ERROR" $dir/fault.log && grep -qx "FAULT BENCH FAIL" $dir/fault.log; then
+      grep "ERROR" $dir/fault.log
+      echo "sram checks: resistive bridge threshold at $cycles caught"
+    else
+      tail -5 $dir/fault.log
+      fail "FAIL, the fault bench passed a model with the resistive bridge threshold at $cycles"
+    fi
+  done
 
   # Give the array a zero start, and see the start hashes agree
   dir=$out/broken/zero_start

@@ -6,6 +6,8 @@ module sram_fault_tb;
 
   localparam int MACROS = 3;
   localparam int DEPTH = 512;
+  localparam int CLASSES = 6;
+  localparam int RESISTIVE_CLASS = 5;
 
   logic clk = 1'b0;
   logic bist_enable = 1'b0;
@@ -22,11 +24,24 @@ module sram_fault_tb;
   int passes;
   int faulty;
   bit rotation;
+  int backgrounds;
+  bit escapes;
+  string hold_request;
+  string hold_field;
+  int hold_cycles;
+  int hold_words [0:1];
+  int field;
+  int start;
+  int edges = 0;
   int failures;
   longint mismatches [0:MACROS-1];
   longint reads;
 
   always #5 clk = ~clk;
+
+  always @(posedge clk) begin
+    edges++;
+  end
 
   // Drive every macro through its BIST port, the shallow ones only below their depth
   RM_IHPSG13_1P_256x32_c2_bm_bist u_256x32 (
@@ -52,11 +67,15 @@ module sram_fault_tb;
     endcase
   endfunction
 
-  // Build the background word as the MBIST collar does
-  function automatic logic [63:0] pattern(input int row, input bit inverted, input bit checkerboard);
+  // Build the solid, column and physical backgrounds as the MBIST collar does
+  function automatic logic [63:0] pattern(input int row, input bit inverted, input int background);
     logic [63:0] word;
     for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      word[bit_index] = inverted ^ (checkerboard & (row[0] ^ bit_index[0]));
+      case (background)
+        0: word[bit_index] = inverted;
+        1: word[bit_index] = inverted ^ row[0] ^ bit_index[0];
+        default: word[bit_index] = inverted ^ row[0] ^ row[2];
+      endcase
     end
     return word;
   endfunction
@@ -96,40 +115,78 @@ module sram_fault_tb;
   endtask
 
   // Run March C- on one background
-  task automatic march(input bit checkerboard);
+  task automatic march(input int background);
     for (int row = 0; row < DEPTH; row++) begin
-      write_word(row, pattern(row, 1'b0, checkerboard));
+      write_word(row, pattern(row, 1'b0, background));
     end
     for (int row = 0; row < DEPTH; row++) begin
-      read_word(row, pattern(row, 1'b0, checkerboard));
-      write_word(row, pattern(row, 1'b1, checkerboard));
+      read_word(row, pattern(row, 1'b0, background));
+      write_word(row, pattern(row, 1'b1, background));
     end
     for (int row = 0; row < DEPTH; row++) begin
-      read_word(row, pattern(row, 1'b1, checkerboard));
-      write_word(row, pattern(row, 1'b0, checkerboard));
+      read_word(row, pattern(row, 1'b1, background));
+      write_word(row, pattern(row, 1'b0, background));
     end
     for (int row = DEPTH - 1; row >= 0; row--) begin
-      read_word(row, pattern(row, 1'b0, checkerboard));
-      write_word(row, pattern(row, 1'b1, checkerboard));
+      read_word(row, pattern(row, 1'b0, background));
+      write_word(row, pattern(row, 1'b1, background));
     end
     for (int row = DEPTH - 1; row >= 0; row--) begin
-      read_word(row, pattern(row, 1'b1, checkerboard));
-      write_word(row, pattern(row, 1'b0, checkerboard));
+      read_word(row, pattern(row, 1'b1, background));
+      write_word(row, pattern(row, 1'b0, background));
     end
     for (int row = 0; row < DEPTH; row++) begin
-      read_word(row, pattern(row, 1'b0, checkerboard));
+      read_word(row, pattern(row, 1'b0, background));
     end
   endtask
+
+  // Set two words apart and read one of them a given number of edges later, once with each value
+  // The words are first written equal, so that the cells are apart only from the second write of the other word.
+  task automatic hold_apart(input int cycles, input int read_row, input int other_row);
+    int written;
+    for (int value = 0; value < 2; value++) begin
+      write_word(read_row, {64{value[0]}});
+      write_word(other_row, {64{value[0]}});
+      @(negedge clk);
+      men = 1'b1;
+      wen = 1'b1;
+      address = 9'(other_row);
+      data = {64{!value[0]}};
+      @(negedge clk);
+      written = edges;
+      men = 1'b0;
+      wen = 1'b0;
+      repeat (cycles - 2) @(negedge clk);
+      read_word(read_row, {64{value[0]}});
+      if (edges - written != cycles) begin
+        $fatal(1, "fault bench: read %0d edges after the write, not %0d", edges - written, cycles);
+      end
+    end
+  endtask
+
+  // Tell whether the fault of a macro must escape the pass
+  // The resistive bridges escape when the physical background is left out.
+  function automatic bit escaping(input int macro, input int pass);
+    if (hold_cycles > 0) begin
+      return hold_cycles < 16;
+    end
+    if (rotation) begin
+      return backgrounds < 3 && (pass + macro) % CLASSES == RESISTIVE_CLASS;
+    end
+    return escapes;
+  endfunction
 
   // Judge one pass against the faults that should be present
   task automatic judge(input int pass);
     bit expected;
     string note;
     for (int macro = 0; macro < MACROS; macro++) begin
-      expected = rotation || macro == faulty;
+      expected = (rotation || macro == faulty) && !escaping(macro, pass);
       note = "";
       if (expected) begin
         note = " (fault expected)";
+      end else if (rotation || macro == faulty) begin
+        note = " (fault held, escape expected)";
       end
       $display("fault bench: pass %0d %s %0d of %0d reads differ%s", pass, macro_name(macro), mismatches[macro], reads,
                note);
@@ -138,7 +195,12 @@ module sram_fault_tb;
         failures++;
       end
       if (!expected && mismatches[macro] != 0) begin
-        $display("fault bench: ERROR pass %0d %s reads back changed with no fault injected", pass, macro_name(macro));
+        if (rotation || macro == faulty) begin
+          $display("fault bench: ERROR pass %0d %s reads back changed with a fault that must escape", pass,
+                   macro_name(macro));
+        end else begin
+          $display("fault bench: ERROR pass %0d %s reads back changed with no fault injected", pass, macro_name(macro));
+        end
         failures++;
       end
     end
@@ -152,7 +214,35 @@ module sram_fault_tb;
     if ($value$plusargs("faulty=%d", faulty)) begin
     end
     rotation = $test$plusargs("sram_fault_passes");
+    backgrounds = 3;
+    if ($value$plusargs("backgrounds=%d", backgrounds)) begin
+    end
+    escapes = $test$plusargs("escapes");
     failures = 0;
+
+    // Read the hold case, +hold=CYCLES,READ_WORD,OTHER_WORD
+    hold_cycles = 0;
+    if ($value$plusargs("hold=%s", hold_request)) begin
+      field = 0;
+      start = 0;
+      for (int position = 0; position <= hold_request.len(); position++) begin
+        if (position == hold_request.len() || hold_request.substr(position, position) == ",") begin
+          hold_field = hold_request.substr(start, position - 1);
+          if (field == 0) begin
+            hold_cycles = hold_field.atoi();
+          end else if (field < 3) begin
+            hold_words[field-1] = hold_field.atoi();
+          end
+          field++;
+          start = position + 1;
+        end
+      end
+      if (hold_cycles < 2) begin
+        $fatal(1, "fault bench: cannot read +hold=%s", hold_request);
+      end
+      $display("fault bench: words %0d and %0d apart, word %0d read %0d edges after the write that set them apart",
+               hold_words[0], hold_words[1], hold_words[0], hold_cycles);
+    end
 
     // Start each pass with a rising BIST enable
     for (int pass = 0; pass < passes; pass++) begin
@@ -162,8 +252,13 @@ module sram_fault_tb;
       reads = 0;
       @(negedge clk);
       bist_enable = 1'b1;
-      march(1'b0);
-      march(1'b1);
+      if (hold_cycles > 0) begin
+        hold_apart(hold_cycles, hold_words[0], hold_words[1]);
+      end else begin
+        for (int background = 0; background < backgrounds; background++) begin
+          march(background);
+        end
+      end
       judge(pass);
       @(negedge clk);
       bist_enable = 1'b0;

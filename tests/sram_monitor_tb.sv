@@ -65,11 +65,15 @@ module sram_monitor_port #(
     return WIDTH'({$urandom(), $urandom()});
   endfunction
 
-  // Build the background word bit by bit, independently of the monitor
-  function automatic logic [WIDTH-1:0] background(input bit checkerboard, input bit value, input int address);
+  // Build the solid, column and physical backgrounds bit by bit, independently of the monitor
+  function automatic logic [WIDTH-1:0] background_word(input int background, input bit value, input int address);
     logic [WIDTH-1:0] word;
     for (int position = 0; position < WIDTH; position++) begin
-      word[position] = value ^ (checkerboard & (address % 2 != position % 2));
+      case (background)
+        0: word[position] = value;
+        1: word[position] = value ^ (address % 2 != position % 2);
+        default: word[position] = value ^ (address % 2 != (address / 4) % 2);
+      endcase
     end
     return word;
   endfunction
@@ -90,7 +94,7 @@ module sram_monitor_port #(
   endtask
 
   // Drive one access, with a few idle edges before some of them
-  task automatic access(input bit checkerboard, input int element, input int address, input bit write,
+  task automatic access(input int background, input int element, input int address, input bit write,
                         input bit value);
     if (stopped) begin
       return;
@@ -102,28 +106,43 @@ module sram_monitor_port #(
     A_BIST_WEN = write;
     A_BIST_REN = !write;
     A_BIST_ADDR = ADDRESS_WIDTH'(address);
-    A_BIST_DIN = write ? background(checkerboard, value, address) : noise();
+    A_BIST_DIN = write ? background_word(background, value, address) : noise();
     A_BIST_BM = write ? '1 : noise();
 
     // Spoil the access for the bad cases
-    if (here("bit_flip", 1) && checkerboard && write) begin
+    if (here("bit_flip", 1) && background == 1 && write) begin
       A_BIST_DIN[5] = !A_BIST_DIN[5];
     end
-    if (here("read_for_write", 2) && !checkerboard && element == 1 && address == 3 && write) begin
+    if (here("read_for_write", 2) && background == 0 && element == 1 && address == 3 && write) begin
       A_BIST_WEN = 1'b0;
       A_BIST_REN = 1'b1;
     end
-    if (here("write_through", 1) && checkerboard && element == 2 && address == 7 && write) begin
+    if (here("write_through", 1) && background == 1 && element == 2 && address == 7 && write) begin
       A_BIST_REN = 1'b1;
     end
-    if (here("mask", 0) && !checkerboard && element == 3 && address == 100 && write) begin
+    if (here("mask", 0) && background == 0 && element == 3 && address == 100 && write) begin
       A_BIST_BM[9] = 1'b0;
     end
-    if (here("x_address", 2) && checkerboard && element == 3 && address == 200 && !write) begin
+    if (here("x_address", 2) && background == 1 && element == 3 && address == 200 && !write) begin
       A_BIST_ADDR[3] = 1'bx;
     end
-    if (here("x_data", 1) && !checkerboard && element == 0 && address == 9) begin
+    if (here("x_data", 1) && background == 0 && element == 0 && address == 9) begin
       A_BIST_DIN[WIDTH-8] = 1'bx;
+    end
+    if (here("physical_bit_flip", 0) && background == 2 && element == 2 && address == 6 && write) begin
+      A_BIST_DIN[17] = !A_BIST_DIN[17];
+    end
+    if (here("physical_mask", 1) && background == 2 && element == 4 && address == 130 && write) begin
+      A_BIST_BM[WIDTH-1] = 1'b0;
+    end
+    if (here("physical_as_column", 1) && background == 2 && write) begin
+      A_BIST_DIN = background_word(1, value, address);
+    end
+    if (here("physical_no_row_term", 2) && background == 2 && write) begin
+      A_BIST_DIN = {WIDTH{value ^ (address % 2 == 1)}};
+    end
+    if (here("x_physical_data", 0) && background == 2 && element == 1 && address == 21 && write) begin
+      A_BIST_DIN[0] = 1'bx;
     end
     @(negedge clk);
     accesses++;
@@ -135,29 +154,33 @@ module sram_monitor_port #(
   endtask
 
   // Run March C- over one background
-  task automatic march(input bit checkerboard);
+  task automatic march(input int background);
     int depth;
     int address;
     bit downward;
     depth = here("short_range", 0) ? 128 : WORDS;
     for (int element = 0; element < 6; element++) begin
-      if (here("dropped", 2) && !checkerboard && element == 2) begin
+      if (here("dropped", 2) && background == 0 && element == 2) begin
         continue;
       end
-      downward = (element == 3 || element == 4) && !(here("order", 2) && !checkerboard && element == 4);
+      if (here("physical_no_m5", 0) && background == 2 && element == 5) begin
+        continue;
+      end
+      downward = (element == 3 || element == 4) && !(here("order", 2) && background == 0 && element == 4)
+                 && !(here("physical_order", 1) && background == 2 && element == 3);
       for (int count = 0; count < depth; count++) begin
         address = downward ? depth - 1 - count : count;
         case (element)
-          0: access(checkerboard, element, address, 1'b1, 1'b0);
+          0: access(background, element, address, 1'b1, 1'b0);
           1, 3: begin
-            access(checkerboard, element, address, 1'b0, 1'b0);
-            access(checkerboard, element, address, 1'b1, 1'b1);
+            access(background, element, address, 1'b0, 1'b0);
+            access(background, element, address, 1'b1, 1'b1);
           end
           2, 4: begin
-            access(checkerboard, element, address, 1'b0, 1'b1);
-            access(checkerboard, element, address, 1'b1, 1'b0);
+            access(background, element, address, 1'b0, 1'b1);
+            access(background, element, address, 1'b1, 1'b0);
           end
-          default: access(checkerboard, element, address, 1'b0, 1'b0);
+          default: access(background, element, address, 1'b0, 1'b0);
         endcase
       end
     end
@@ -188,13 +211,19 @@ module sram_monitor_port #(
       if (!here("guard_rise", 2)) begin
         idle(1);
       end
-      march(1'b0);
+      march(0);
       if (here("x_enable", 1) || here("x_men", 0)) begin
         unknown_edge(here("x_enable", 1));
       end
-      march(1'b1);
+      march(1);
+      if (here("column_extra", 0)) begin
+        access(1, 5, 0, 1'b0, 1'b0);
+      end
+      if (!here("two_backgrounds", 2)) begin
+        march(2);
+      end
       if (here("extra", 2)) begin
-        access(1'b1, 5, 0, 1'b0, 1'b0);
+        access(2, 5, 0, 1'b0, 1'b0);
       end
       if (!(stopped && rect_sram_monitor_pkg::early_end_allowed) && !here("guard_fall", 1)) begin
         idle(1);

@@ -22,8 +22,13 @@ module rect_sram_bist_monitor #(
   import rect_sram_monitor_pkg::passes_ended_early;
   import rect_sram_monitor_pkg::windows_not_judged;
   import rect_sram_monitor_pkg::deviations;
+  import rect_sram_monitor_pkg::macro_deviations;
+  import rect_sram_monitor_pkg::first_deviation;
 
   localparam int ELEMENTS = 6;
+  localparam int SOLID = 0;
+  localparam int COLUMN = 1;
+  localparam int PHYSICAL = 2;
   localparam logic [WIDTH-1:0] ODD_BITS = {(WIDTH / 2){2'b10}};
 
   // Name the macro, as the model gives it
@@ -47,7 +52,7 @@ module rect_sram_bist_monitor #(
 
   // Hold the next expected access
   bit finished = 1'b0;
-  bit checkerboard = 1'b0;
+  int background = SOLID;
   int element = 0;
   int step = 0;
   int address = 0;
@@ -58,6 +63,10 @@ module rect_sram_bist_monitor #(
   task automatic identify(input string name, input int number);
     path = name;
     index = number;
+    if (index >= 0 && index < 32) begin
+      macro_deviations[index] = 0;
+      first_deviation[index] = "";
+    end
   endtask
 
   function automatic bit downward(input int number);
@@ -84,7 +93,11 @@ module rect_sram_bist_monitor #(
     expect_write = element == 0 || step == 1;
     value = element == 1 || element == 3 ? step[0] : element == 2 || element == 4 ? !step[0] : 1'b0;
     expected_address = ADDRESS_WIDTH'(address);
-    expected_word = {WIDTH{value ^ (checkerboard & expected_address[0])}} ^ (checkerboard ? ODD_BITS : '0);
+    case (background)
+      SOLID: expected_word = {WIDTH{value}};
+      COLUMN: expected_word = {WIDTH{value ^ expected_address[0]}} ^ ODD_BITS;
+      default: expected_word = {WIDTH{value ^ expected_address[0] ^ expected_address[2]}};
+    endcase
   endtask
 
   // Move to the next step, address, element and background
@@ -101,11 +114,11 @@ module rect_sram_bist_monitor #(
       return;
     end
     if (element == ELEMENTS - 1) begin
-      if (checkerboard) begin
+      if (background == PHYSICAL) begin
         finished = 1'b1;
         return;
       end
-      checkerboard = 1'b1;
+      background++;
       element = 0;
     end else begin
       element++;
@@ -114,8 +127,12 @@ module rect_sram_bist_monitor #(
     expect_step();
   endtask
 
-  function automatic string background();
-    return checkerboard ? "checkerboard" : "solid";
+  function automatic string background_name();
+    case (background)
+      SOLID: return "solid";
+      COLUMN: return "column checkerboard";
+      default: return "physical checkerboard";
+    endcase
   endfunction
 
   function automatic string operation(input logic write, input logic read);
@@ -136,12 +153,12 @@ module rect_sram_bist_monitor #(
 
   function automatic string expected_access();
     if (finished) begin
-      return "after checkerboard M5";
+      return "after physical checkerboard M5";
     end
     if (expect_write) begin
-      return $sformatf("%s M%0d expected write at address %0d", background(), element, address);
+      return $sformatf("%s M%0d expected write at address %0d", background_name(), element, address);
     end
-    return $sformatf("%s M%0d expected read at address %0d", background(), element, address);
+    return $sformatf("%s M%0d expected read at address %0d", background_name(), element, address);
   endfunction
 
   function automatic string seen_access();
@@ -160,12 +177,29 @@ module rect_sram_bist_monitor #(
     return $sformatf("%s at the edge %s of A_BIST_EN, %s", pins, where, expected_access());
   endfunction
 
+  // Count a deviation by macro, and keep the first one for the testbench
+  task automatic count_deviation(input string text);
+    deviations++;
+    if (index >= 0 && index < 32) begin
+      macro_deviations[index]++;
+      if (first_deviation[index] == "") begin
+        first_deviation[index] = text;
+      end
+    end
+  endtask
+
   // Report the first deviation of a window and stop judging it
   task automatic deviate(input string reason);
-    deviations++;
+    string text;
     deviated = 1'b1;
     judging = 1'b0;
-    $error("sram monitor: %s window %0d: %s", path, window, reason);
+    text = $sformatf("window %0d: %s", window, reason);
+    count_deviation(text);
+    if (rect_sram_monitor_pkg::deviations_stop) begin
+      $error("sram monitor: %s %s", path, text);
+    end else begin
+      $display("ERROR: sram monitor: %s %s", path, text);
+    end
   endtask
 
   // Compare an access with the next expected one
@@ -174,7 +208,7 @@ module rect_sram_bist_monitor #(
     if (unselected_here()) begin
       deviate($sformatf("access in a macro that the run did not select, %s", seen_access()));
     end else if (finished) begin
-      deviate($sformatf("access after checkerboard M5, %s", seen_access()));
+      deviate($sformatf("access after physical checkerboard M5, %s", seen_access()));
     end else if (A_BIST_ADDR !== expected_address
                  || (expect_write ? A_BIST_WEN !== 1'b1 || A_BIST_REN !== 1'b0
                                   : A_BIST_REN !== 1'b1 || A_BIST_WEN !== 1'b0)) begin
@@ -183,14 +217,14 @@ module rect_sram_bist_monitor #(
       for (int position = 0; position < WIDTH; position++) begin
         differing[position] = A_BIST_BM[position] !== 1'b1;
       end
-      deviate($sformatf("%s M%0d write at address %0d, mask bits 0x%h not at 1 (seen mask 0x%h)", background(),
-                        element, address, differing, A_BIST_BM));
+      deviate($sformatf("%s M%0d write at address %0d, mask bits 0x%h not at 1 (seen mask 0x%h)",
+                        background_name(), element, address, differing, A_BIST_BM));
     end else if (expect_write && A_BIST_DIN !== expected_word) begin
       for (int position = 0; position < WIDTH; position++) begin
         differing[position] = A_BIST_DIN[position] !== expected_word[position];
       end
       deviate($sformatf("%s M%0d write at address %0d, written word differs in bits 0x%h (expected 0x%h, seen 0x%h)",
-                        background(), element, address, differing, expected_word, A_BIST_DIN));
+                        background_name(), element, address, differing, expected_word, A_BIST_DIN));
     end else begin
       advance();
     end
@@ -220,7 +254,7 @@ module rect_sram_bist_monitor #(
     deviated = 1'b0;
     accesses = 0;
     finished = 1'b0;
-    checkerboard = 1'b0;
+    background = SOLID;
     element = 0;
     step = 0;
     address = 0;
@@ -263,7 +297,7 @@ module rect_sram_bist_monitor #(
       $display("sram monitor: %s window %0d: deviation found, not judged further", path, window);
     end else if (finished) begin
       passes_complete++;
-      $display("sram monitor: %s window %0d: complete, M0 to M5 over solid and checkerboard, %0d accesses", path,
+      $display("sram monitor: %s window %0d: complete, M0 to M5 over the three backgrounds, %0d accesses", path,
                window, accesses);
     end else if (accesses == 0 && !selected_here()) begin
       windows_idle++;
@@ -271,7 +305,7 @@ module rect_sram_bist_monitor #(
     end else begin
       passes_ended_early++;
       $display("sram monitor: %s window %0d: ended early under a declared core reset in %s M%0d at address %0d, %0d accesses",
-               path, window, background(), element, address, accesses);
+               path, window, background_name(), element, address, accesses);
     end
   endtask
 
@@ -288,8 +322,12 @@ module rect_sram_bist_monitor #(
       begin_window();
     end else if (A_BIST_EN !== 1'b0 && A_BIST_EN !== 1'b1) begin
       if (rect_sram_monitor_pkg::armed && !enable_unknown) begin
-        deviations++;
-        $error("sram monitor: %s: A_BIST_EN at %b outside a window", path, A_BIST_EN);
+        count_deviation($sformatf("A_BIST_EN at %b outside a window", A_BIST_EN));
+        if (rect_sram_monitor_pkg::deviations_stop) begin
+          $error("sram monitor: %s: A_BIST_EN at %b outside a window", path, A_BIST_EN);
+        end else begin
+          $display("ERROR: sram monitor: %s: A_BIST_EN at %b outside a window", path, A_BIST_EN);
+        end
       end
       enable_unknown = 1'b1;
     end else begin

@@ -24,6 +24,11 @@ module rect_sram_model #(
   input  wire [WIDTH-1:0] A_BIST_BM
 );
 
+  // Import the reports, which Icarus cannot write through the package prefix
+  import rect_sram_monitor_pkg::macro_name;
+  import rect_sram_monitor_pkg::planted_class;
+  import rect_sram_monitor_pkg::planted_subtype;
+
   // Number the fault subtypes by class
   localparam int NO_FAULT = -1;
   localparam int SAF0 = 0;
@@ -59,8 +64,15 @@ module rect_sram_model #(
   localparam int WCFIDUP1 = 30;
   localparam int WCFIDDOWN0 = 31;
   localparam int WCFIDDOWN1 = 32;
-  localparam int SUBTYPES = 33;
-  localparam int CLASSES = 5;
+  localparam int RBRIDGEANDGROUP = 33;
+  localparam int RBRIDGEANDROWS = 34;
+  localparam int RBRIDGEORGROUP = 35;
+  localparam int RBRIDGEORROWS = 36;
+  localparam int SUBTYPES = 37;
+  localparam int CLASSES = 6;
+
+  // Cycles that the two cells of a resistive bridge must hold opposite values before a read sees the bridge
+  localparam int BRIDGE_CYCLES = 16;
 
   // Leave the array without an initial value, so that the simulator's random start fills it
   logic [WIDTH-1:0] memory [0:WORDS-1];
@@ -79,6 +91,7 @@ module rect_sram_model #(
   int fault_bit2;
   int injected;
   int settled;
+  int apart_cycles;
 
   // Keep the working words of a faulty access
   logic [WIDTH-1:0] aggressor;
@@ -89,6 +102,9 @@ module rect_sram_model #(
   logic [WIDTH-1:0] target_value;
   logic [ADDRESS_WIDTH-1:0] target;
   logic settle_now;
+  bit swapped;
+  int column_word;
+  int column_bit;
 
   // Keep the plusarg fields and the rotation draw
   string request;
@@ -165,6 +181,10 @@ module rect_sram_model #(
       WCFIDUP1: return "wcfidup1";
       WCFIDDOWN0: return "wcfiddown0";
       WCFIDDOWN1: return "wcfiddown1";
+      RBRIDGEANDGROUP: return "rbridgeandgroup";
+      RBRIDGEANDROWS: return "rbridgeandrows";
+      RBRIDGEORGROUP: return "rbridgeorgroup";
+      RBRIDGEORROWS: return "rbridgeorrows";
       default: return "none";
     endcase
   endfunction
@@ -175,7 +195,8 @@ module rect_sram_model #(
       1: return AFNONE;
       2: return CFINUP;
       3: return CFST00;
-      default: return WBRIDGEAND;
+      4: return WBRIDGEAND;
+      default: return RBRIDGEANDGROUP;
     endcase
   endfunction
 
@@ -185,13 +206,51 @@ module rect_sram_model #(
       1: return 3;
       2: return 6;
       3: return 6;
-      default: return 12;
+      4: return 12;
+      default: return 4;
     endcase
+  endfunction
+
+  function automatic int class_of(input int kind);
+    for (int group = CLASSES - 1; group >= 0; group--) begin
+      if (kind >= class_first(group)) begin
+        return group;
+      end
+    end
+    return -1;
   endfunction
 
   // Tell the subtypes whose victim lies in another word
   function automatic bit two_words(input int kind);
-    return kind >= AFALIAS && kind <= BRIDGEOR;
+    return kind >= AFALIAS && kind <= BRIDGEOR || kind >= RBRIDGEANDGROUP;
+  endfunction
+
+  function automatic bit one_word(input int kind);
+    return kind >= WBRIDGEAND && kind <= WCFIDDOWN1;
+  endfunction
+
+  function automatic bit resistive(input int kind);
+    return kind >= RBRIDGEANDGROUP;
+  endfunction
+
+  function automatic bit across_rows(input int kind);
+    return kind == RBRIDGEANDROWS || kind == RBRIDGEORROWS;
+  endfunction
+
+  // Give the bit whose column 0 meets column 3 of the given bit's group, or -1 at the array's edge
+  // Bits W/2 to W-1 run outward from the row decoder in rising order and bits W/2-1 to 0 in falling order.
+  function automatic int outward_bit(input int position);
+    if (position >= WIDTH / 2) begin
+      return position + 1 < WIDTH ? position + 1 : -1;
+    end
+    return position - 1;
+  endfunction
+
+  // Tell whether two cells meet at a group boundary of one row
+  function automatic bit group_neighbours(input int word, input int position, input int other_word,
+                                          input int other_position);
+    return word >> 2 == other_word >> 2 && word % 4 == 3 && other_word % 4 == 0
+           && outward_bit(position) == other_position && other_position >= 0;
   endfunction
 
   function automatic bit printed_second_cell(input int kind);
@@ -304,12 +363,12 @@ module rect_sram_model #(
     logic rose;
     logic fell;
     logic joined;
-    bit one_word;
+    bit within_word;
     logic [WIDTH-1:0] other_word;
     rose = previous[fault_bit] == 1'b0 && aggressor_word[fault_bit] == 1'b1;
     fell = previous[fault_bit] == 1'b1 && aggressor_word[fault_bit] == 1'b0;
-    one_word = fault_kind >= WBRIDGEAND;
-    other_word = one_word ? aggressor_word : victim_word;
+    within_word = one_word(fault_kind);
+    other_word = within_word ? aggressor_word : victim_word;
     case (two_word_kind(fault_kind))
       SAF0: aggressor_word[fault_bit] = 1'b0;
       SAF1: aggressor_word[fault_bit] = 1'b1;
@@ -336,7 +395,7 @@ module rect_sram_model #(
       end
       default: ;
     endcase
-    if (one_word) begin
+    if (within_word) begin
       aggressor_word[fault_bit2] = other_word[fault_bit2];
     end else begin
       victim_word = other_word;
@@ -356,8 +415,25 @@ module rect_sram_model #(
   endfunction
 
   // Read a word as the read path sees it
+  // A resistive bridge changes no cell. Once its cells have been apart long enough, a read of either returns
+  // their AND or OR.
   function automatic logic [WIDTH-1:0] faulty_read(input logic [ADDRESS_WIDTH-1:0] row);
     logic [WIDTH-1:0] word;
+    logic joined;
+    if (resistive(fault_kind) && apart_cycles >= BRIDGE_CYCLES && (row == fault_word || row == fault_word2)) begin
+      word = stored(row);
+      if (fault_kind == RBRIDGEANDGROUP || fault_kind == RBRIDGEANDROWS) begin
+        joined = aggressor[fault_bit] & victim[fault_bit2];
+      end else begin
+        joined = aggressor[fault_bit] | victim[fault_bit2];
+      end
+      if (row == fault_word) begin
+        word[fault_bit] = joined;
+      end else begin
+        word[fault_bit2] = joined;
+      end
+      return word;
+    end
     if (fault_kind == IRF && row == fault_word) begin
       word = stored(row);
       word[fault_bit] = ~word[fault_bit];
@@ -373,6 +449,10 @@ module rect_sram_model #(
   endfunction
 
   task automatic report_fault;
+    if (index >= 0 && index < 32) begin
+      planted_class[index] = class_of(fault_kind);
+      planted_subtype[index] = subtype_name(fault_kind);
+    end
     if (printed_second_cell(fault_kind)) begin
       $display("sram fault: %s pass %0d %s word %0d bit %0d word %0d bit %0d", path, pass < 0 ? 0 : pass,
                subtype_name(fault_kind), fault_word, fault_bit, fault_word2, fault_bit2);
@@ -390,6 +470,11 @@ module rect_sram_model #(
       index = number;
     end
     u_bist_monitor.identify(path, index);
+    if (index >= 0 && index < 32) begin
+      macro_name[index] = path;
+      planted_class[index] = -1;
+      planted_subtype[index] = "none";
+    end
     seed = 1;
     if ($value$plusargs("seed=%d", number)) begin
       seed = number;
@@ -403,6 +488,7 @@ module rect_sram_model #(
     fault_bit2 = 0;
     injected = 0;
     settled = 0;
+    apart_cycles = 0;
 
     $display("sram model: %s start contents hash 0x%08h", path, contents_hash());
 
@@ -447,17 +533,47 @@ module rect_sram_model #(
           fault_word2 = numbers[3];
           fault_bit2 = numbers[4];
         end
-        if (fault_kind >= WBRIDGEAND) begin
+        if (one_word(fault_kind)) begin
           fault_word2 = fault_word;
           if (count == 4) begin
             fault_bit2 = fault_bit == WIDTH - 1 ? fault_bit - 1 : fault_bit + 1;
           end
         end
 
-        // Refuse cells outside the array, and a pair in one word that is not two neighbouring bits
+        // Pair a resistive bridge's cell with its neighbour, the next row or the next group outward or inward
+        if (resistive(fault_kind) && count == 4) begin
+          if (across_rows(fault_kind)) begin
+            fault_word2 = fault_word + 4 < WORDS ? fault_word + 4 : fault_word - 4;
+          end else if (fault_word % 4 == 3) begin
+            fault_word2 = fault_word & ~3;
+            fault_bit2 = outward_bit(fault_bit);
+          end else begin
+            fault_word2 = fault_word | 3;
+            fault_bit2 = -1;
+            for (int position = 0; position < WIDTH; position++) begin
+              if (outward_bit(position) == fault_bit) begin
+                fault_bit2 = position;
+              end
+            end
+          end
+        end
+
+        // Refuse cells outside the array, a pair in one word that is not two neighbouring bits, and a resistive
+        // bridge between cells that are not neighbours of its kind
+        if (resistive(fault_kind) && !across_rows(fault_kind)) begin
+          swapped = fault_word % 4 == 0;
+          column_word = swapped ? fault_word2 : fault_word;
+          column_bit = swapped ? fault_bit2 : fault_bit;
+        end
         if (fault_word >= WORDS || fault_word2 >= WORDS || fault_bit >= WIDTH || fault_bit2 >= WIDTH
+            || fault_word2 < 0 || fault_bit2 < 0
             || (two_words(fault_kind) && fault_word2 == fault_word)
-            || (fault_kind >= WBRIDGEAND && fault_bit2 != fault_bit + 1 && fault_bit2 != fault_bit - 1)) begin
+            || (one_word(fault_kind) && fault_bit2 != fault_bit + 1 && fault_bit2 != fault_bit - 1)
+            || (across_rows(fault_kind) && (fault_bit2 != fault_bit
+                                            || (fault_word2 != fault_word + 4 && fault_word2 != fault_word - 4)))
+            || (resistive(fault_kind) && !across_rows(fault_kind)
+                && !group_neighbours(column_word, column_bit, swapped ? fault_word : fault_word2,
+                                     swapped ? fault_bit : fault_bit2))) begin
           $fatal(1, "sram model: %s cannot hold +sram_fault=%s", path, request);
         end
 
@@ -516,8 +632,23 @@ module rect_sram_model #(
           endcase
         end
 
+        // Place the resistive bridges at a group boundary or across two rows
+        if (resistive(fault_kind)) begin
+          fault_bit2 = fault_bit;
+          if (across_rows(fault_kind)) begin
+            fault_word2 = fault_word + 4 < WORDS ? fault_word + 4 : fault_word - 4;
+          end else begin
+            fault_word = fault_word | 3;
+            fault_word2 = fault_word & ~3;
+            if (outward_bit(fault_bit) < 0) begin
+              fault_bit = fault_bit == 0 ? 1 : WIDTH - 2;
+            end
+            fault_bit2 = outward_bit(fault_bit);
+          end
+        end
+
         // Pair a bit with a neighbouring bit of its own word
-        if (fault_kind >= WBRIDGEAND) begin
+        if (one_word(fault_kind)) begin
           fault_word2 = fault_word;
           if (fault_bit == WIDTH - 1 || (fault_bit != 0 && draw[8])) begin
             fault_bit2 = fault_bit - 1;
@@ -552,6 +683,14 @@ module rect_sram_model #(
       if (settle_now) begin
         {victim, aggressor} = settle(aggressor, aggressor, victim);
         settled = injected;
+        apart_cycles = 0;
+      end
+
+      // Count the edges at which a resistive bridge's cells have held opposite known values
+      if (resistive(fault_kind) && (aggressor[fault_bit] ^ victim[fault_bit2]) === 1'b1) begin
+        apart_cycles = apart_cycles < BRIDGE_CYCLES ? apart_cycles + 1 : apart_cycles;
+      end else begin
+        apart_cycles = 0;
       end
 
       // Lose a write to an address that reaches no word, and keep the output

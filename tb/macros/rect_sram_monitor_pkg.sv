@@ -9,6 +9,10 @@ package rect_sram_monitor_pkg;
   logic [31:0] selected = '0;
   bit early_end_allowed = 1'b0;
 
+  // Report deviations with $error while set, and with $display once cleared
+  // The faults run clears it to read the fail bits of a broken pass, because Verilator stops at the first $error.
+  bit deviations_stop = 1'b1;
+
   // Counted by the monitors at each window end
   int passes_complete = 0;
   int windows_idle = 0;
@@ -17,5 +21,13 @@ package rect_sram_monitor_pkg;
 
   // Counted at each reported deviation
   int deviations = 0;
+
+  // Kept by MBIST index, each entry set at time 0 by its own macro's model and monitor
+  // Icarus takes no default in a package's array pattern.
+  int macro_deviations [0:31];
+  string first_deviation [0:31];
+  string macro_name [0:31];
+  int planted_class [0:31];
+  string planted_subtype [0:31];
 
 endpackage
