@@ -83,6 +83,29 @@ proc scan_flops {block} {
   return $found
 }
 
+# First stage of a synchronizer, fed by a register of another domain or by an input port
+# Buffers ahead of the data input are looked through, because the port buffers stand there once
+# the ports are buffered.
+proc synchronizer_input {inst domain} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return 1 }
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[$driver findITerm CLK] ne "NULL" && [clock_root $driver] ne $domain} { return 1 }
+      if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} { set buffer $driver }
+    }
+    if {$buffer eq ""} { return 0 }
+    set net [[$buffer findITerm A] getNet]
+  }
+  return 0
+}
+
 # Instance path to unit module, from synthesis
 proc read_units {} {
   global results

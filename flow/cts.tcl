@@ -147,7 +147,10 @@ proc clock_parent {inst pin} {
     }
     if {$driver eq ""} { return "" }
     if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} { return $driver }
-    set net [[$driver findITerm A] getNet]
+    # A spare register's clock pin ends on a tie cell
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
   }
   return ""
 }
@@ -401,6 +404,14 @@ foreach inst $macros {
     [expr {$register_mean - [arrival $inst A_CLK]}]]
 }
 puts "cts: $::pad_index pad cells, [llength $moved] gates on the early branch"
+
+# Restitch the scan chains along the tree
+# Stitched by location before the tree, 1,749 of route-16's 7,450 shift hops joined registers whose
+# clock paths part at the clock port or at a clock gate, where a hop keeps little or none of the
+# reconvergence credit, and 774 of them missed the hold margin. In tree order a chain runs through
+# whole leaves and branches.
+source $::env(FLOW_SRC)/scan_order.tcl
+order_scan_chains $block $reports/scan_chains.txt
 
 # Trunks at twice the minimum width and spacing
 # The trunk runs from each clock port to the first buffer whose net branches.

@@ -17,11 +17,14 @@ MACROS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHP
 SPINE_UNITS ?= rect_lane rect_bilinear rect_line_cache rect_edge_walker rect_span_generator rect_row_tags rect_triangle_setup \
   rect_row_loader rect_mbist_controller
 STALL_REGISTER ?= u_back_end.u_row_tags.advance_q*
+SPARE_UNITS ?= rect_tile_control rect_read_master rect_edge_walker rect_span_generator rect_triangle_setup \
+  rect_row_loader rect_register_file rect_mbist_controller rect_output_packer
+SPARE_REACH ?= 112
 MACRO_SKEW ?= 0.8
 ROUTE_PASSES ?= 64
 
 export FLOW_ROOT FLOW_SRC FLOW_DIR RTL_DIR LANES SCAN_CHAINS CLOCK_PERIOD UTILIZATION CORE_SIZE PLACE_DENSITY THREADS
-export MACROS SPINE_UNITS STALL_REGISTER MACRO_SKEW ROUTE_PASSES
+export MACROS SPINE_UNITS STALL_REGISTER MACRO_SKEW ROUTE_PASSES SPARE_UNITS SPARE_REACH
 export TMPDIR := /tmp
 export TERM ?= dumb
 
@@ -42,7 +45,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -20 $(LOGS)/$(or $(3),$(1)).log; exit 1; fi
 endef
 
-.PHONY: synth floorplan pdn global_place scan_stitch resize detail_place place cts global_route \
+.PHONY: synth floorplan pdn global_place scan_stitch spare_cells resize detail_place place cts global_route \
   detail_route eco eco2 skew eco3 trunks final gds flow-report check-opens-broken \
   check_floorplan check_floorplan_broken flow-clean FORCE
 
@@ -51,6 +54,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 pdn: $(RESULTS)/3_pdn.odb
 global_place: $(RESULTS)/4_1_global_place.odb
 scan_stitch: $(RESULTS)/4_2_scan.odb
+spare_cells: $(RESULTS)/4_2_spare.odb
 resize: $(RESULTS)/4_3_resize.odb
 detail_place: $(RESULTS)/4_4_place.odb
 cts: $(RESULTS)/5_cts.odb
@@ -110,9 +114,17 @@ $(STAMPS)/scan_stitch.inputs: $(RESULTS)/4_1_global_place.odb FORCE
 $(RESULTS)/4_2_scan.odb: $(STAMPS)/scan_stitch.inputs
 	$(call run_stage,scan_stitch)
 
+# Spare cells for metal-only changes
+$(STAMPS)/spare_cells.inputs: $(RESULTS)/4_2_scan.odb FORCE
+	@$(STAMP) $@ "$(SPARE_UNITS) $(SPARE_REACH)" $(RESULTS)/4_2_scan.odb $(RESULTS)/units.tsv \
+	  $(FLOW_SRC)/spare_cells.tcl $(COMMON)
+
+$(RESULTS)/4_2_spare.odb: $(STAMPS)/spare_cells.inputs
+	$(call run_stage,spare_cells)
+
 # Electrical repair
-$(STAMPS)/resize.inputs: $(RESULTS)/4_2_scan.odb FORCE
-	@$(STAMP) $@ "" $(RESULTS)/4_2_scan.odb $(FLOW_SRC)/resize.tcl $(COMMON)
+$(STAMPS)/resize.inputs: $(RESULTS)/4_2_spare.odb FORCE
+	@$(STAMP) $@ "" $(RESULTS)/4_2_spare.odb $(FLOW_SRC)/resize.tcl $(COMMON)
 
 $(RESULTS)/4_3_resize.odb: $(STAMPS)/resize.inputs
 	$(call run_stage,resize)
@@ -126,7 +138,7 @@ $(RESULTS)/4_4_place.odb: $(STAMPS)/detail_place.inputs
 
 # Clock trees
 $(STAMPS)/cts.inputs: $(RESULTS)/4_4_place.odb FORCE
-	@$(STAMP) $@ "$(MACRO_SKEW)" $(RESULTS)/4_4_place.odb $(FLOW_SRC)/cts.tcl $(COMMON)
+	@$(STAMP) $@ "$(MACRO_SKEW)" $(RESULTS)/4_4_place.odb $(FLOW_SRC)/cts.tcl $(FLOW_SRC)/scan_order.tcl $(COMMON)
 
 $(RESULTS)/5_cts.odb: $(STAMPS)/cts.inputs
 	$(call run_stage,cts)

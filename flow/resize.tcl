@@ -2,7 +2,7 @@
 
 source $::env(FLOW_SRC)/common.tcl
 
-open_stage $results/4_2_scan.odb
+open_stage $results/4_2_spare.odb
 source $constraints/scan.sdc
 set block [ord::get_db_block]
 
@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 # Synthesis leaves one sg13g2_tiehi on the reset pin of every register without a reset, and repair_design
 # does not buffer a tie net. The pins are binned in squares of 60 um, and each bin's pins, taken row by
 # row, share a tie cell in runs of at most 8 (the Liberty's fanout limit), placed at the run's middle.
-# A tie that drives a port keeps it.
+# A tie that drives a port keeps it. The spare groups' ties are dont_touch and are left alone,
+# because the pins of their dont_touch gates can't be disconnected (ODB-0370).
 set dbu [$block getDbUnitsPerMicron]
 set bin [expr {60 * $dbu}]
 set tie_count 0
@@ -18,7 +19,7 @@ foreach {master port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set pins {}
   set old_ties {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} continue
+    if {[[$inst getMaster] getName] ne $master || [$inst isDoNotTouch]} continue
     set net [[$inst findITerm $port] getNet]
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {

@@ -26,21 +26,6 @@ proc serpentine_key {inst dbu} {
   return [list $band $along]
 }
 
-# First stage of a synchronizer, fed by a register of another domain or by an input port
-proc synchronizer_input {inst domain} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} { return 1 }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[$driver findITerm CLK] ne "NULL" && [clock_root $driver] ne $domain} { return 1 }
-  }
-  return 0
-}
-
 set chains {}
 foreach domain {clk s_axil_aclk} {
   if {![dict exists $domains $domain]} continue

@@ -39,4 +39,15 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
+# Hang one spare register on the clock and free one spare gate
+set flop [$block findInst spare_0_flop]
+[$flop findITerm CLK] disconnect
+[$flop findITerm CLK] connect [[$block findBTerm clk] getNet]
+puts "break_floorplan: spare_0_flop clocked by clk"
+set gate [$block findInst spare_1_nand]
+lassign [$gate getLocation] x y
+$gate setPlacementStatus PLACED
+$gate setLocation [expr {$x + 50000}] $y
+puts "break_floorplan: spare_1_nand freed and moved 50 um"
+
 write_db $flow_dir/broken/broken.odb

@@ -280,10 +280,25 @@ proc reaches_port {net name} {
   return 0
 }
 
+# Spare registers, whose clock pin is on a tie cell, belong to no chain
+proc tied_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
 set domain_count {}
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[tied_clock $inst]} {
+      incr spare_flops
+      continue
+    }
     lappend flops $inst
     dict incr domain_count [clock_root $inst]
   }
@@ -318,7 +333,114 @@ foreach bterm [$block getBTerms] {
   if {[dict size $domains] != 1} { lappend chain_errors "chain $index spans [dict keys $domains]" }
 }
 result scan_chains [expr {![llength $chain_errors] && $chains == $expected && $chained == [llength $flops]}] \
-  "$chains chains of $expected, $chained of [llength $flops] registers chained, domains {$domain_count}[expr {[llength $chain_errors] ? ", [join $chain_errors {, }]" : ""}]"
+  "$chains chains of $expected, $chained of [llength $flops] registers chained, $spare_flops spare registers left out, domains {$domain_count}[expr {[llength $chain_errors] ? ", [join $chain_errors {, }]" : ""}]"
+
+# Spare groups as the spare stage placed them
+# Every cell that the stage reported is still there with its master and place, fixed, outside the
+# channels' reach and the blockages, with its inputs on the group's tie cells and its outputs open.
+# The gates are dont_touch and the register is not, and every register of the spare units has a
+# group within the reach (10% more after legalization, which moves the registers).
+set spare_errors {}
+set spare_file [file join [file dirname [file dirname $odb]] reports spare_cells.txt]
+set unit_file [file join [file dirname [file dirname $odb]] results units.tsv]
+set group_count 0
+set spare_count 0
+set farthest 0.0
+if {![info exists ::env(SPARE_UNITS)] || ![info exists ::env(SPARE_REACH)] || ![file exists $spare_file] ||
+    ![file exists $unit_file]} {
+  lappend spare_errors "no SPARE_UNITS, SPARE_REACH, $spare_file or $unit_file"
+} else {
+  set centres {}
+  set handle [open $spare_file]
+  while {[gets $handle line] >= 0} {
+    if {[string index $line 0] eq "#"} continue
+    set cells [lassign $line group x0 y0 centre_x centre_y orient reached]
+    incr group_count
+    lappend centres [list [expr {$centre_x * $dbu}] [expr {$centre_y * $dbu}]]
+    set tie_nets {}
+    foreach cell $cells {
+      lassign [split $cell :] name master
+      if {[string match *_tie_* $name]} { lappend tie_nets [[[$block findInst $name] findITerm L_LO] getNet] }
+    }
+    set x [expr {round($x0 * $dbu)}]
+    foreach cell $cells {
+      lassign [split $cell :] name master
+      incr spare_count
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend spare_errors "$name missing"
+        continue
+      }
+      if {[[$inst getMaster] getName] ne $master} { lappend spare_errors "$name is [[$inst getMaster] getName]" }
+      if {[$inst getLocation] ne [list $x [expr {round($y0 * $dbu)}]]} { lappend spare_errors "$name moved" }
+      incr x [[$inst getMaster] getWidth]
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend spare_errors "$name is [$inst getPlacementStatus]" }
+      set register [string match sg13g2_sdf* $master]
+      if {[$inst isDoNotTouch] == $register} {
+        lappend spare_errors "$name [expr {$register ? {is} : {is not}}] dont_touch"
+      }
+      set box [$inst getBBox]
+      foreach name_box [dict keys $fences] {
+        if {![string match channel_* $name_box]} continue
+        dict for {fence_box members} [dict get $fences $name_box] break
+        lassign $fence_box fx0 fy0 fx1 fy1
+        if {[$box xMin] < $fx1 + $reach && [$box xMax] > $fx0 - $reach && [$box yMin] < $fy1 + $reach && [$box yMax] > $fy0 - $reach} {
+          lappend spare_errors "$name within 20 um of $name_box"
+        }
+      }
+      foreach blockage [$block getBlockages] {
+        set blocked [$blockage getBBox]
+        if {[$box xMin] < [$blocked xMax] && [$box xMax] > [$blocked xMin] && [$box yMin] < [$blocked yMax] && [$box yMax] > [$blocked yMin]} {
+          lappend spare_errors "$name on a blockage"
+        }
+      }
+      if {[string match *_tie_* $name]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} { lappend spare_errors "$name/[[$iterm getMTerm] getName] is connected" }
+        if {[$iterm isInputSignal] && $net ni $tie_nets} { lappend spare_errors "$name/[[$iterm getMTerm] getName] is not on its group's tie cells" }
+      }
+    }
+  }
+  close $handle
+
+  # Registers of the spare units and their nearest group
+  set units {}
+  set handle [open $unit_file]
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] path module
+    dict set units $path $module
+  }
+  close $handle
+  set spare_reach [expr {1.1 * $::env(SPARE_REACH) * $dbu}]
+  set far 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set path [string map {\\ {}} [$inst getName]]
+    set wanted 0
+    while {[set dot [string last . $path]] > 0} {
+      set path [string range $path 0 [expr {$dot - 1}]]
+      if {[dict exists $units $path] && [dict get $units $path] in $::env(SPARE_UNITS)} { set wanted 1 }
+    }
+    if {!$wanted} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest 1e18
+    foreach centre $centres {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, hypot($cx - $x, $cy - $y))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+    if {$nearest > $spare_reach} { incr far }
+  }
+  if {$far} { lappend spare_errors "$far registers of the spare units farther than [format %.1f [um $spare_reach]] um from a group" }
+  if {$group_count == 0} { lappend spare_errors "no spare group" }
+}
+result spare_groups [expr {![llength $spare_errors]}] \
+  [format "%d groups, %d cells, farthest register %.1f um from a group%s" $group_count $spare_count [um $farthest] \
+    [expr {[llength $spare_errors] ? ", [join [lrange $spare_errors 0 4] {, }]" : ""}]]
 
 # Nothing above TopMetal1, in the database and in the flow's settings
 set tech [ord::get_db_tech]

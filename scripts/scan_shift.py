@@ -113,6 +113,13 @@ def clock_root(netlist, net, memo):
     return result
 
 
+def tied_clock(netlist, instance):
+    driver = netlist.driver(netlist.pin_net(instance, "CLK"))
+    if driver is None:
+        return False
+    return driver[0] == "constant" or (driver[0] != "port" and netlist.instances[driver[0]].cell in gate.TIE_CELLS)
+
+
 # Source of a scan enable net through buffers
 def enable_root(netlist, net, memo):
     if net in memo:
@@ -196,9 +203,11 @@ def check_chains(netlist, report):
             problem(f"chain {chain}: traced ends {names[0]} .. {names[-1]} differ from the report")
 
     # Check that every scan flop is on a chain and every clock gate opens in shift
+    # Spare flops, whose clock pin is on a tie cell, belong to no chain
     scan_flops = [index for index, instance in enumerate(netlist.instances) if is_scan_flop(netlist, instance.cell)]
-    loose = [netlist.instances[index].name for index in scan_flops if index not in owner]
-    progress(f"{len(scan_flops)} scan flops, {len(owner)} on chains")
+    spares = [index for index in scan_flops if index not in owner and tied_clock(netlist, netlist.instances[index])]
+    loose = [netlist.instances[index].name for index in scan_flops if index not in owner and index not in spares]
+    progress(f"{len(scan_flops)} scan flops, {len(owner)} on chains, {len(spares)} spares with a tied clock")
     if loose:
         problem(f"{len(loose)} scan flops on no chain, first {loose[0]}")
     other = {}
