@@ -401,15 +401,40 @@ The core starts a run only on a request that it has seen low since its own
 reset, so neither reset alone starts one. A tile start waits while a run is
 busy, and software can see the run in STATUS.BIST_BUSY. With inject error
 set, every selected macro must report a fail, which shows that each
-collar's compare and fail path works. A run takes about 10,450 ``clk``
-cycles from the Update-DR that raises the request to done (run faults-1), so
-poll done from then on.
+collar's compare and fail path works. A run takes about 15,570 ``clk``
+cycles from the Update-DR that raises the request to done (15,568 to 15,569
+in the six passes of run faults at commit fe6c0cb), so poll done from then
+on. All selected macros run side by side: a 512-word macro sees 15,360
+accesses and a 256-word macro 7,680 in the same run. A core reset clears
+done, and the fail bits then read 0 until the next run ends.
 
-A run applies March C- over a solid and a checkerboard background. The
-memory faults that it detects, and those that it does not, are listed in
-the design specification (Test), and the bench injects them through models
-of the macros (run faults-1). It does not test the macros' functional port
-path or their data retention.
+A run applies March C- over the solid, the column and the physical
+background. The memory faults that it detects, and those that it does not,
+are listed in the design specification (Test), and the bench injects them
+through models of the macros (run faults). It does not test the macros'
+functional port path or their data retention. The collars and the
+controller's sequencer are clock-gated, so outside a run they draw no clock
+power.
+
+Spare cells
+-----------
+
+The block holds 39 groups of spare cells for metal-only changes (route-17),
+each a scan flop, a NAND2, a NOR2, two inverters, a 2-input mux and a
+buffer of drive 1, with two tie cells that hold every input low. The
+outputs are open, the gates are dont_touch, and the flop's clock pin is
+tied, so it is on no clock tree and no scan chain. They are placed near the
+registers of the control units, the register file, the MBIST controller and
+the output packer, each such register within 112 um of a group (design
+specification, Spare cells). To use a group, clear dont_touch on the cells
+that you reconnect, move their inputs from the tie nets and route the
+changed nets in a metal-only round. The flow writes
+``reports/spare_cells.txt`` from the database at the spare stage, and the
+floorplan check compares each later database with it. The table gives each
+group's lower left corner, its row orientation and the registers of those
+units within reach.
+
+.. include:: spare_groups.rst
 
 AXI defaults
 ------------

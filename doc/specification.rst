@@ -551,9 +551,10 @@ gates and its registers, as ``rect_capture_check`` does in the line cache.
 It gets its own copy of the enable terms, counts the pulses that they call
 for against the gated clock's pulses, and fails the run at the first
 difference. A gate enable stuck at 1 costs only power and changes no port,
-so the checker is what catches it. A gate stuck at 0 leaves its macro
-without BIST accesses or its collar without a clear, which run ``bist``
-fails through the port monitor and the fail bits.
+so the checker is what catches it. A gate stuck at 0 is caught by the
+checker first, at the core reset, which calls for a pulse. It also leaves
+its macro without BIST accesses and its collar without a clear, which run
+``bist`` fails through the port monitor and the fail bits.
 
 Memory fault list
 ~~~~~~~~~~~~~~~~~
@@ -799,22 +800,36 @@ Each patch in ``tb/fault_patches`` removes a detecting element or background
 from the controller or the collars, and sign-off's faults check applies it
 to a copy of the project and requires run ``faults`` to fail:
 
-=========================== ============================= ====================
-Patch                       Removed                       Classes that escape
-=========================== ============================= ====================
-``no_checkerboard``         The checkerboard background   1 (an address
-                                                          reaching no word), 4
-``no_complement_compare``   The compares of M2 and M4     0, 2, 3, 4
-``final_read_only``         The compares of M1 to M4      0 to 4
-``down_elements_upward``    The down order of M3 and M4   2
-``no_m3_compare``           The compare of M3             2, 3
-=========================== ============================= ====================
+============================ ============================== ===================
+Patch                        Removed                        Classes that escape
+============================ ============================== ===================
+``no_checkerboard``          The column background (solid   4
+                             in its place)
+``no_complement_compare``    The compares of M2 and M4      0, 2, 3, 4
+``final_read_only``          The compares of M1 to M4       0 to 5
+``down_elements_upward``     The down order of M3 and M4    2
+``no_m3_compare``            The compare of M3              2, 3
+``release_1_4_background``   The physical background (the   5
+                             pass ends after the column
+                             background's M5)
+``no_physical_compare``      The compares of the physical   5
+                             background
+============================ ============================== ===================
 
-``no_checkerboard`` and ``down_elements_upward`` also change the sequence
-that the macros see, so with the port monitor below the run stops at the
-monitor's first error before the fail bits are read. The escapes in the
-table were seen through the fail bits before the monitor (runs faults-1 and
-release-1.1).
+The escapes are those of a cycle model of the controller, collar and fault
+model over 24 placements of every subtype in each macro type, and the fail
+bits of each patch's run faults agree with it. With the physical background
+an address reaching no word (class 1) no longer escapes
+``no_checkerboard``, because consecutive words stay complementary under
+A[0] XOR A[2] except from 4k + 3 to 4k + 4, where the down elements catch
+it. In the seed-1 draw of run faults only some of these classes meet a
+placement that escapes (class 3 of ``no_complement_compare`` and
+``no_m3_compare`` escapes in no pass there). ``no_physical_compare`` keeps
+the stimulus exactly as specified, so the port monitors see nothing and run
+faults fails only through the missed slow bridges, one macro a pass.
+``no_checkerboard``, ``down_elements_upward`` and ``release_1_4_background``
+also change the sequence, and their runs show the monitors' deviations and
+the escapes side by side.
 
 BIST port monitor
 ~~~~~~~~~~~~~~~~~
@@ -951,6 +966,22 @@ Patch                          Change                            Without the
                                addresses 0 to 127 of the sweep   faults misses
                                                                  macros 0 and 1
 ============================== ================================= ===============
+
+They were rebased onto the three backgrounds: ``checkerboard_bit_flipped``
+flips bit 5 in the column background, and ``no_last_element`` ends the pass
+after the physical background's M4. Three more patches stick the BIST clock
+gates, and sign-off's faults check requires run ``bist`` to fail on each:
+
+=============================== ================================================
+Patch                           Seen by
+=============================== ================================================
+``collar_gate_stuck_low``       The gate checkers (no pulse in the core
+                                reset), then every collar without accesses and
+                                every fail bit 0
+``collar_gate_stuck_high``      The collars' gate checkers alone. The port
+                                monitors and fail bits see nothing.
+``sequence_gate_stuck_high``    The controller's gate checker alone
+=============================== ================================================
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and changes
 TDO on the falling edge of ``tck``. Its instructions and data registers are
@@ -1140,10 +1171,12 @@ the floorplan check count a cell as the channel's. The spine fence is no
 keep-out, because five of the nine units live in it.
 
 The count follows from the area budget. Spare cells and their ties may take
-at most 6,000 um2, which is 46 groups of 128.82 um2. At a reach of 100 um
-the cover of the 2,612 registers (route-16) took 52 groups, 6,699 um2, and
-at 110 um 47 groups. At 112 um it takes 43 groups, 387 cells and 5,539 um2:
-18 groups in the spine and 25 in the north band. Legalization moves the
+at most 6,000 um2, which is 46 groups of 128.82 um2. On release 1.4's
+globally placed netlist (route-16) the cover of the 2,612 registers took 52
+groups (6,699 um2) at a reach of 100 um, 47 at 110 um and 43 (5,539 um2) at
+112 um, so the reach is 112 um. On release 1.5's netlist (route-17) the
+stage covers 2,614 registers with 39 groups, 351 cells and 5,024 um2, the
+farthest register 111.5 um from its group. Legalization moves the
 registers by a few um, and the floorplan check allows 10% beyond the reach
 (123.2 um) on the placed database.
 

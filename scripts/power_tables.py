@@ -34,6 +34,8 @@ UNITS = [
     ("TAP", r"u_tap"),
     ("Reset synchronizers", r"u_(axil|core)_reset"),
 ]
+SPARE_UNIT = "Spare cells"
+SPARE_PATTERN = re.compile(r"spare_\d+_\w+$")
 UNIT_PATTERNS = [(label, re.compile(pattern + r"(\.|$)")) for label, pattern in UNITS]
 OTHER_HIERARCHY = "Other hierarchy"
 TOP_LEVEL = "Top level (ports only)"
@@ -48,6 +50,7 @@ FLOW_NAMES = [
     ("repair", r"(fanout|load_slew|max_cap|max_length|wire|rebuffer|split|buffer|clone)\d+"),
     ("channel feed", r"channel_feed_\d+"),
     ("port", r"(input|output)\d+"),
+    ("spare", r"spare_\d+_\w+"),
 ]
 FLOW_PATTERNS = [(kind, re.compile(pattern + "$")) for kind, pattern in FLOW_NAMES]
 
@@ -64,6 +67,7 @@ KINDS = [
     ("port", "Port buffers"),
     ("tie", "Tie cells"),
     ("antenna", "Antenna diodes"),
+    ("spare", "Spare cells"),
 ]
 CLOCK_KINDS = {"clock gate", "clock tree", "skew"}
 
@@ -253,6 +257,8 @@ def read_netlist(path):
 
 
 def unit_of_path(name):
+    if SPARE_PATTERN.match(name):
+        return SPARE_UNIT
     if "." not in name:
         return None
     path = name.rsplit(".", 1)[0]
@@ -460,6 +466,8 @@ def main():
         named = next((label for label, pattern in FLOW_PATTERNS if pattern.match(name)), None)
         if master["macro"]:
             kind[name] = "macro"
+        elif named == "spare":
+            kind[name] = "spare"
         elif master["filler"] or not master["counted"]:
             kind[name] = "fill"
         elif master["antenna"]:
@@ -634,7 +642,7 @@ def main():
           ["Total", fmt_mw(total), "100.0", f"{figures['power_mw']:.3f}"])
 
     # Print the power by unit
-    labels = [label for label, _ in UNITS] + [OTHER_HIERARCHY, SHARED_CLOCK, SHARED_OTHER, TOP_LEVEL]
+    labels = [label for label, _ in UNITS] + [SPARE_UNIT, OTHER_HIERARCHY, SHARED_CLOCK, SHARED_OTHER, TOP_LEVEL]
     by_unit = collections.defaultdict(collections.Counter)
     macros_of = collections.defaultdict(collections.Counter)
     for name, (cell, *watts) in power.items():

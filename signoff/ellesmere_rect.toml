@@ -123,6 +123,15 @@ fails = "bench:run/test=faults,sram_fault_passes"
 patch = "tb/fault_patches/no_m3_compare.patch"
 fails = "bench:run/test=faults,sram_fault_passes"
 
+[[fault]]
+patch = "tb/fault_patches/release_1_4_background.patch"
+fails = "bench:run/test=faults,sram_fault_passes"
+
+# Only the slow bridges escape here, and the port monitors see the stimulus unchanged
+[[fault]]
+patch = "tb/fault_patches/no_physical_compare.patch"
+fails = "bench:run/test=faults,sram_fault_passes"
+
 # Stimulus cases: each patch changes the sequence that the collars give the macros while every compare
 # still agrees, and the port monitors in the macro models must then fail run bist
 [[fault]]
@@ -139,4 +148,17 @@ fails = "bench:run/test=bist"
 
 [[fault]]
 patch = "tb/fault_patches/shallow_short_range.patch"
+fails = "bench:run/test=bist"
+
+# Clock gate cases: a stuck enable must fail run bist through the gate checkers
+[[fault]]
+patch = "tb/fault_patches/collar_gate_stuck_low.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tb/fault_patches/collar_gate_stuck_high.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tb/fault_patches/sequence_gate_stuck_high.patch"
 fails = "bench:run/test=bist"
