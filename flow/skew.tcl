@@ -29,7 +29,7 @@ foreach corner {slow fast} {
 set setup_target $setup_margin
 set out_margin $setup_margin
 set chain_limit 4
-set register_limit 32
+set register_limit 64
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
 
 puts "skew: before"
@@ -124,6 +124,12 @@ proc find_register {block name} {
   return $inst
 }
 
+# Input ports with budgets against the clock
+set budget_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {rst_n s_axil_aresetn trst_n}} { lappend budget_inputs $port }
+}
+
 # Registers whose data path misses the setup target, worst first
 set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_target \
   -sort_by_slack]
@@ -144,8 +150,11 @@ foreach endpoint $endpoints {
   if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} continue
   if {[$inst getName] in $registers} continue
   # Registers on port paths keep their clock: sign-off holds them near the mean arrival
+  # The reset ports are left out here. Their paths are bounded by a maximum delay with clock latency
+  # ignored, so a later clock at the register does not change them, and on route-17 they kept
+  # tag_pending[8], a register with a synchronous reset, at +0.158 ns.
   set name [$inst getName]
-  if {[llength [find_timing_paths -path_delay max -from [all_inputs] -to [get_pins $name/D]]] > 0 ||
+  if {[llength [find_timing_paths -path_delay max -from $budget_inputs -to [get_pins $name/D]]] > 0 ||
       [llength [find_timing_paths -path_delay max -from [get_pins $name/CLK] -to [all_outputs]]] > 0} {
     puts "skew: $name is on a port path, left"
     continue
