@@ -46,7 +46,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan pdn global_place scan_stitch spare_cells resize detail_place place cts global_route \
-  detail_route eco eco2 skew eco3 trunks final gds flow-report check-opens-broken \
+  detail_route eco eco2 skew skew2 eco3 trunks final gds flow-report check-opens-broken \
   check_floorplan check_floorplan_broken flow-clean FORCE
 
 synth: $(RESULTS)/1_synth.v
@@ -63,6 +63,7 @@ detail_route: $(RESULTS)/6_2_detail_route.odb
 eco: $(RESULTS)/6_3_eco.odb
 eco2: $(RESULTS)/6_4_eco2.odb
 skew: $(RESULTS)/6_5_skew.odb
+skew2: $(RESULTS)/6_5_skew2.odb
 eco3: $(RESULTS)/6_6_eco3.odb
 trunks: $(RESULTS)/6_3_trunks.odb
 final: $(RESULTS)/6_final.odb
@@ -197,15 +198,22 @@ $(STAMPS)/skew.inputs: $(RESULTS)/6_4_eco2.odb FORCE
 $(RESULTS)/6_5_skew.odb: $(STAMPS)/skew.inputs
 	$(call repair_round,6_4_eco2.odb,6_5_skew,skew)
 
+# Second pass of useful skew, on the first pass's extracted routes (skew2.tcl)
+$(STAMPS)/skew2.inputs: $(RESULTS)/6_5_skew.odb FORCE
+	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_5_skew.odb $(FLOW_SRC)/skew2.tcl $(SKEW_INPUTS)
+
+$(RESULTS)/6_5_skew2.odb: $(STAMPS)/skew2.inputs
+	$(call repair_round,6_5_skew.odb,6_5_skew2,skew2)
+
 # Third repair round, on the skew stage's routes
 # The skew stage times its new clock buffers without wires, so the last round repairs hold from the
 # routes as they are (eco.tcl).
 ECO3_INPUTS := $(FLOW_SRC)/eco3.tcl $(ECO2_INPUTS)
-$(STAMPS)/eco3.inputs: $(RESULTS)/6_5_skew.odb FORCE
-	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_5_skew.odb $(ECO3_INPUTS)
+$(STAMPS)/eco3.inputs: $(RESULTS)/6_5_skew2.odb FORCE
+	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_5_skew2.odb $(ECO3_INPUTS)
 
 $(RESULTS)/6_6_eco3.odb: $(STAMPS)/eco3.inputs
-	$(call repair_round,6_5_skew.odb,6_6_eco3,eco3)
+	$(call repair_round,6_5_skew2.odb,6_6_eco3,eco3)
 
 # Clock trunks widened where the router tapered them at pins
 # It must follow the last route, because every incremental route brings the tapers back. The repair

@@ -13,8 +13,15 @@
 source $::env(FLOW_SRC)/common.tcl
 source $::env(FLOW_SRC)/route_procs.tcl
 
-set input 6_4_eco2.odb
-set prefix 6_5_skew
+# Pass of the stage: its input, the prefix of its files and the input's router report
+# The second pass reads the first pass's routes. On route-17 the first pass met its target at all 45
+# registers, and the routes of its 156 nets then took tag_row[60], which it had not touched, from
+# +0.210 to +0.188 ns. Buffers of the second pass are numbered from 1000, so their names stay unique.
+set pass [expr {[info exists ::env(SKEW_PASS)] ? $::env(SKEW_PASS) : 1}]
+lassign [dict get {
+  1 {6_4_eco2.odb 6_5_skew 6_4_eco2_route_drc.rpt 0}
+  2 {6_5_skew.odb 6_5_skew2 6_5_skew_route_drc.rpt 1000}
+} $pass] input prefix input_drc first_buffer
 open_stage_corners $results/$input 1 $results/${prefix}_before
 source $constraints/scan.sdc
 set block [ord::get_db_block]
@@ -85,7 +92,7 @@ proc worst_of {pins kind} {
 }
 
 # Put one buffer between a register's clock pin and its clock net, beside the register
-set added 0
+set added $first_buffer
 proc insert_clock_buffer {block inst} {
   global added buffer_master
   set clock_iterm [$inst findITerm CLK]
@@ -224,7 +231,7 @@ dict for {name members} $after {
 }
 puts "skew: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/${prefix}_congestion.rpt
-if {$rerouted > 0 || [file size $reports/6_4_eco2_route_drc.rpt] > 0} {
+if {$rerouted > 0 || [file size $reports/$input_drc] > 0} {
   route_incremental $block $reports/${prefix}_route_drc.rpt
 } else {
   puts "skew: no net changed and the input routed clean, so no route"

@@ -773,7 +773,7 @@ def main():
             ("Skewed registers", r"^skew: (\d+) registers skewed"),
         ]
         order = ["floorplan", "scan_stitch", "resize", "detail_place", "cts", "global_route", "detail_route",
-                 "eco", "eco_reopen", "eco2", "eco2_reopen", "skew", "skew_reopen", "eco3", "eco3_reopen", "trunks",
+                 "eco", "eco_reopen", "eco2", "eco2_reopen", "skew", "skew_reopen", "skew2", "skew2_reopen", "eco3", "eco3_reopen", "trunks",
                  "final"]
         logs = sorted(glob.glob(os.path.join(arguments.logs, "*.log")),
                       key=lambda path: (order.index(os.path.basename(path)[:-4])
