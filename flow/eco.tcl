@@ -11,12 +11,12 @@ source $::env(FLOW_SRC)/electrical.tcl
 # The first round reads the detailed route and the second the first round's result, because a
 # round sizes its new buffers for routes that it has not yet made: on route-8 a sg13g2_buf_1 that
 # the repair had added drove 169 fF once routed, and sign-off read setup at -0.116 ns. The third
-# reads the skew stage's second pass.
+# reads the skew stage's result.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 lassign [dict get {
   1 {6_2_detail_route.odb 6_3_eco 6_2_route_drc.rpt}
   2 {6_3_eco.odb 6_4_eco2 6_3_eco_route_drc.rpt}
-  3 {6_5_skew2.odb 6_6_eco3 6_5_skew2_route_drc.rpt}
+  3 {6_5_skew.odb 6_6_eco3 6_5_skew_route_drc.rpt}
 } $round] input prefix input_drc
 open_stage_corners $results/$input 1 $results/${prefix}_before
 source $constraints/scan.sdc

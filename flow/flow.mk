@@ -62,8 +62,8 @@ global_route: $(RESULTS)/6_1_global_route.odb
 detail_route: $(RESULTS)/6_2_detail_route.odb
 eco: $(RESULTS)/6_3_eco.odb
 eco2: $(RESULTS)/6_4_eco2.odb
-skew: $(RESULTS)/6_5_skew.odb
-skew2: $(RESULTS)/6_5_skew2.odb
+skew: $(RESULTS)/6_5_skew1.odb
+skew2: $(RESULTS)/6_5_skew.odb
 eco3: $(RESULTS)/6_6_eco3.odb
 trunks: $(RESULTS)/6_3_trunks.odb
 final: $(RESULTS)/6_final.odb
@@ -195,25 +195,25 @@ SKEW_INPUTS := $(FLOW_SRC)/skew.tcl $(FLOW_SRC)/reopen.tcl $(FLOW_SRC)/extract.t
 $(STAMPS)/skew.inputs: $(RESULTS)/6_4_eco2.odb FORCE
 	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_4_eco2.odb $(SKEW_INPUTS)
 
-$(RESULTS)/6_5_skew.odb: $(STAMPS)/skew.inputs
-	$(call repair_round,6_4_eco2.odb,6_5_skew,skew)
+$(RESULTS)/6_5_skew1.odb: $(STAMPS)/skew.inputs
+	$(call repair_round,6_4_eco2.odb,6_5_skew1,skew)
 
 # Second pass of useful skew, on the first pass's extracted routes (skew2.tcl)
-$(STAMPS)/skew2.inputs: $(RESULTS)/6_5_skew.odb FORCE
-	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_5_skew.odb $(FLOW_SRC)/skew2.tcl $(SKEW_INPUTS)
+$(STAMPS)/skew2.inputs: $(RESULTS)/6_5_skew1.odb FORCE
+	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_5_skew1.odb $(FLOW_SRC)/skew2.tcl $(SKEW_INPUTS)
 
-$(RESULTS)/6_5_skew2.odb: $(STAMPS)/skew2.inputs
-	$(call repair_round,6_5_skew.odb,6_5_skew2,skew2)
+$(RESULTS)/6_5_skew.odb: $(STAMPS)/skew2.inputs
+	$(call repair_round,6_5_skew1.odb,6_5_skew,skew2)
 
 # Third repair round, on the skew stage's routes
 # The skew stage times its new clock buffers without wires, so the last round repairs hold from the
 # routes as they are (eco.tcl).
 ECO3_INPUTS := $(FLOW_SRC)/eco3.tcl $(ECO2_INPUTS)
-$(STAMPS)/eco3.inputs: $(RESULTS)/6_5_skew2.odb FORCE
-	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_5_skew2.odb $(ECO3_INPUTS)
+$(STAMPS)/eco3.inputs: $(RESULTS)/6_5_skew.odb FORCE
+	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_5_skew.odb $(ECO3_INPUTS)
 
 $(RESULTS)/6_6_eco3.odb: $(STAMPS)/eco3.inputs
-	$(call repair_round,6_5_skew2.odb,6_6_eco3,eco3)
+	$(call repair_round,6_5_skew.odb,6_6_eco3,eco3)
 
 # Clock trunks widened where the router tapered them at pins
 # It must follow the last route, because every incremental route brings the tapers back. The repair

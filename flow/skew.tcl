@@ -14,13 +14,14 @@ source $::env(FLOW_SRC)/common.tcl
 source $::env(FLOW_SRC)/route_procs.tcl
 
 # Pass of the stage: its input, the prefix of its files and the input's router report
-# The second pass reads the first pass's routes. On route-17 the first pass met its target at all 45
-# registers, and the routes of its 156 nets then took tag_row[60], which it had not touched, from
-# +0.210 to +0.188 ns. Buffers of the second pass are numbered from 1000, so their names stay unique.
+# The second pass reads the first pass's routes and writes what the third repair round reads. On
+# route-17 the first pass met its target at all 45 registers, and the routes of its 156 nets then took
+# tag_row[60], which it had not touched, from +0.210 to +0.188 ns. Buffers of the second pass are
+# numbered from 1000, so their names stay unique.
 set pass [expr {[info exists ::env(SKEW_PASS)] ? $::env(SKEW_PASS) : 1}]
 lassign [dict get {
-  1 {6_4_eco2.odb 6_5_skew 6_4_eco2_route_drc.rpt 0}
-  2 {6_5_skew.odb 6_5_skew2 6_5_skew_route_drc.rpt 1000}
+  1 {6_4_eco2.odb 6_5_skew1 6_4_eco2_route_drc.rpt 0}
+  2 {6_5_skew1.odb 6_5_skew 6_5_skew1_route_drc.rpt 1000}
 } $pass] input prefix input_drc first_buffer
 open_stage_corners $results/$input 1 $results/${prefix}_before
 source $constraints/scan.sdc
