@@ -47,10 +47,51 @@ proc chain_tail_sink {block index} {
     if {$driver eq ""} { error "scan_order: scan_out\[$index\] has no driver" }
     set inst [$driver getInst]
     if {[$inst findITerm SCD] ne "NULL"} { return $sink }
+
+    # Stop at a buffer that also drives logic, whose input must stay on its register
+    # On route-17 the walk went on through such a buffer at two chain tails, so the new stitch moved
+    # its input to another register and changed the logic that it drives.
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} { return $sink }
     set sink [$inst findITerm A]
     set net [$sink getNet]
   }
   error "scan_order: scan_out\[$index\] not traced"
+}
+
+# Source of every input pin but the scan inputs, through buffers, by pin name
+proc pin_sources {block} {
+  set sources {}
+  set memo {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set source [net_source $net memo]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+      dict set sources "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $source
+    }
+  }
+  return $sources
+}
+
+proc net_source {net memo_name {depth 0}} {
+  upvar $memo_name memo
+  set name [$net getName]
+  if {[dict exists $memo $name]} { return [dict get $memo $name] }
+  set source "none"
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set source [$bterm getName] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set source [$inst getName]
+    if {$depth < 16 && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL"} { set source [net_source $input memo [expr {$depth + 1}]] }
+    }
+  }
+  dict set memo $name $source
+  return $source
 }
 
 # Registers of a clock tree in depth-first order
@@ -132,6 +173,9 @@ proc hop_length {block members} {
 # Restitch every chain in the order of its clock tree
 proc order_scan_chains {block report} {
   set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
+
+  # Sources of the logic's inputs before the new stitch
+  set sources_before [pin_sources $block]
 
   # Chains as stitched, with their domains
   set chains {}
@@ -252,6 +296,38 @@ proc order_scan_chains {block report} {
       incr dropped
     }
   }
+  # Check that no input pin off the scan paths has a new source
+  # The scan-out paths from each chain's tail sink to its port change source by design.
+  set scan_paths {}
+  foreach domain [dict keys $chains] {
+    foreach chain [dict get $chains $domain] {
+      set sink [lindex $chain 2]
+      if {[catch {$sink getInst} inst]} continue
+      while {1} {
+        lappend scan_paths [$inst getName]
+        set net [[$inst findITerm X] getNet]
+        set next ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} { set next [$iterm getInst] }
+        }
+        if {$next eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$next getMaster] getName]]} break
+        set inst $next
+      }
+    }
+  }
+  set sources_after [pin_sources $block]
+  set changed {}
+  dict for {pin source} $sources_before {
+    if {![dict exists $sources_after $pin]} continue
+    if {[lindex [split $pin /] 0] in $scan_paths} continue
+    if {[dict get $sources_after $pin] ne $source} {
+      lappend changed "$pin ($source, now [dict get $sources_after $pin])"
+    }
+  }
+  if {[llength $changed]} {
+    error "scan_order: [llength $changed] input pins off the scan paths have a new source, first [lindex $changed 0]"
+  }
+  puts "scan_order: [dict size $sources_after] input pins checked, none off the scan paths has a new source"
   puts [format "scan_order: chains restitched in tree order, hops %.0f um (were %.0f um)" $new_length $old_length]
   puts "scan_order: $removed hop buffers and $dropped scan nets removed"
 }
