@@ -10,7 +10,11 @@ plan. M1 and M2 come from the memory fault list in the design specification
 BIST controller and collar RTL, the macros' datasheets and the kit's
 netlists. M3 and M4 come from the mutants that survived the fault cases and
 from the BIST port monitor that answers them. P1 and P2 come from the split
-of release 1.2's power and area by unit and kind (run power-1). Every fix is in the design specification. The Status column gives the
+of release 1.2's power and area by unit and kind (run power-1). B1 to B9
+come from a review of the release 1.5 change (clock-gated BIST collars, a
+physical background and spare cells) before its RTL, by a reader who had no
+part in it, who worked the March sequence cycle by cycle for all three
+macro types. Every fix is in the design specification. The Status column gives the
 result and the run record that holds it.
 
 .. list-table::
@@ -222,14 +226,18 @@ result and the run record that holds it.
        are not mirrored, cells in adjacent rows and cells where two column
        groups meet get equal values
      - minor
-     - None in this release. Every listed fault between neighbouring cells
-       lies between two words and is detected by March C- on either
-       background. A physical checkerboard needs a third background (the
-       value XOR A[0] XOR A[2]), a change to the controller and collars after
-       RTL freeze.
-     - Design specification (Test, array arrangement), class 3 of run
-       faults (bridges across adjacent rows and adjacent groups)
-     - open, for a later release
+     - Release 1.5 adds a third background, the physical one (the value
+       XOR A[0] XOR A[2]), after the solid and column backgrounds. A slow
+       bridge between physical neighbours, which needs the two cells
+       opposite for 16 cycles, joins the fault list as class 5, and only
+       the physical background catches it.
+     - Class 5 of run faults (every macro holds a slow bridge at a group
+       boundary or across adjacent rows once), the fault bench of
+       ``make lockstep`` (all four bridge subtypes in each macro type,
+       missed over two backgrounds, caught over three), the port monitor's
+       check of the physical word at every bit, and the patches
+       release_1_4_background and no_physical_compare
+     - passes (bench at fe6c0cb, fail bits 0x03ff in all six passes)
    * - M2
      - The first memory fault list had five errors (idempotent coupling
        also needs M5, equal-state coupling between bits of one word needs the
@@ -307,3 +315,112 @@ result and the run record that holds it.
        ``make reset-bypass``, where a legal change passes and two illegal
        ones fail on the assertion
      - passes (make reset-bypass, make bench)
+   * - B1
+     - Verilator stops the simulation at the port monitor's first $error,
+       so a patch that changes the sequence (release 1.4's two backgrounds,
+       for example) fails on the monitor before any fail bit is read, and
+       shows nothing about the faults that it lets escape
+     - medium
+     - In run faults the monitors report with $display, every pass reads
+       and prints the fail bits by macro beside the monitor's deviations,
+       and the run fails at its end. The patch no_physical_compare keeps
+       the stimulus right and drops the collar's compare in the physical
+       background, so run faults can fail only through the bridges it
+       misses.
+     - Sign-off's faults check on every patch, with the fail bits by pass
+       and macro in the release record
+     - passes (sign-off's faults check, 14 of 14 at commit 7c31aba: no_physical_compare
+       fails run faults through the class 5 macro of each pass alone, with
+       no monitor deviation)
+   * - B2
+     - A pass grows from 20 W to 30 W accesses and run faults from five
+       passes to six, so the twelve runs pass sign-off's 40 s, and the
+       testbench's pass limit of 10,496 cycles would cut off every
+       15,600-cycle pass
+     - medium
+     - The pass length and limit follow 30 W (15,360 cycles and 1,024
+       more). Six passes are the fewest that put every class in every
+       macro. The bench time is stated in the specification (Fault cases).
+     - bench (runs bist and faults pass), sign-off's bench note
+     - accepted: 56 s noted at fe6c0cb, against 55 s for release 1.4's
+       bench on the same loaded machine. Sign-off notes it and does not
+       fail it.
+   * - B3
+     - With the default seed each 256-word macro holds only one of the four
+       slow-bridge subtypes in run faults, so "caught in every macro" rests
+       on one subtype per macro type
+     - medium
+     - The fault bench injects all four subtypes in each of the three macro
+       types over two backgrounds (all missed) and over three (all
+       caught), and holds the 16-cycle threshold
+     - ``make lockstep`` (fault bench), ``make lockstep-broken``
+       (thresholds of 15, 17 and 1 cycles fail)
+     - passes (make lockstep at fe6c0cb)
+   * - B4
+     - In the lower half of the word the neighbour of column 3 of bit b is
+       column 0 of bit b - 1, not b + 1, and at the two middle bits the
+       plan's pair sits across the row decoder
+     - low
+     - The model pairs b - 1 in the lower half and b + 1 in the upper, and
+       refuses a pair that are not neighbours. The specification (Array
+       arrangement) says so. Detection is unaffected, because the physical
+       background makes both pairs opposite.
+     - ``make lockstep`` (fault bench)
+     - passes (make lockstep at fe6c0cb)
+   * - B5
+     - Spare scan flops left off the chains fail the project's own scan
+       checks, which require every sg13g2_sdf* flop on a chain
+     - medium
+     - The floorplan check and the scan shift simulation leave out a scan
+       flop whose clock pin is on a tie cell, and a spare_groups item
+       checks the groups against the spare stage's report
+     - ``make check_floorplan`` and ``check_floorplan_broken`` (a spare flop
+       put on clk and a spare gate moved must fail), scan shift on the
+       final netlist
+     - passes (check_floorplan and check_floorplan_broken in CI at 925f9e3,
+       scan shift on route-17's final netlist, and the spare_groups item on
+       route-17's final database)
+   * - B6
+     - The controller's new sequencer gate had no checker in the plan, so
+       its enable stuck at 1 would cost only power and go unseen
+     - low
+     - The sequencer gate has a rect_gate_check of its own, kept whole in
+       sign-off's mutants
+     - every bench run, sign-off's mutants
+     - passes (sequence_gate_stuck_high fails run bist through the
+       controller's checker alone, faults check at 7c31aba)
+   * - B7
+     - After an injected run and a core reset, MBIST_STATUS reads 0 fail
+       bits, because the reset clears done and the TAP captures the fail
+       bits only while done is high, while the collar's comment and the plan
+       said the flags stay readable
+     - low
+     - The interface specification and the RTL comments say that a core
+       reset hides the fail bits until the next run ends. The behaviour is
+       release 1.4's and is kept.
+     - None: no bench check reads MBIST_STATUS after a core reset, because
+       the testbench is changed only where the collar change needs it
+     - accepted, documented and not tested
+   * - B8
+     - With the physical background, the rebased no_checkerboard lets only
+       class 4 escape, no longer class 1 (an address reaching no word),
+       because consecutive words are still complementary under A[0] XOR A[2]
+       except from 4k + 3 to 4k + 4, where the down elements catch it
+     - low
+     - The patch table (Fault cases) gives each patch's escapes as the fail
+       bits of its run show them
+     - Sign-off's faults check, the fail bits by pass and macro of each
+       patch's run
+     - passes (faults check at 7c31aba, every printed fail bit as the
+       cycle model predicts)
+   * - B9
+     - The plan gave no measure for the collars' goal of 0.6 mW in a
+       workload without BIST
+     - low
+     - Sign-off's power on the workload, split by unit with
+       ``scripts/power_tables.py``, gives the collars' row, and the
+       release record compares it with release 1.4's 6.18 mW
+     - Sign-off's power item on release 1.5's layout
+     - passes on route-17: the collars draw 0.130 mW in the workload
+       (record route-17). Route-17 failed sign-off for another cause, so
+       release 1.5's own figure is still to come

@@ -401,7 +401,9 @@ The core starts a run only on a request that it has seen low since its own
 reset, so neither reset alone starts one. A tile start waits while a run is
 busy, and software can see the run in STATUS.BIST_BUSY. With inject error
 set, every selected macro must report a fail, which shows that each
-collar's compare and fail path works. A run takes about 15,570 ``clk``
+collar's compare and fail path works. From release 1.5, which is not yet
+signed off (release 1.4's run took about 10,450 cycles), a run takes about
+15,570 ``clk``
 cycles from the Update-DR that raises the request to done (15,568 to 15,569
 in the six passes of run faults at commit fe6c0cb), so poll done from then
 on. All selected macros run side by side: a 512-word macro sees 15,360
@@ -419,7 +421,9 @@ power.
 Spare cells
 -----------
 
-The block holds 39 groups of spare cells for metal-only changes (route-17),
+From release 1.5, which is not yet signed off, the block holds groups of
+spare cells for metal-only changes. Release 1.4's layout has none. Route-17,
+release 1.5's first build, holds 39 groups,
 each a scan flop, a NAND2, a NOR2, two inverters, a 2-input mux and a
 buffer of drive 1, with two tie cells that hold every input low. The
 outputs are open, the gates are dont_touch, and the flop's clock pin is
@@ -429,10 +433,12 @@ the output packer, each such register within 112 um of a group (design
 specification, Spare cells). To use a group, clear dont_touch on the cells
 that you reconnect, move their inputs from the tie nets and route the
 changed nets in a metal-only round. The flow writes
-``reports/spare_cells.txt`` from the database at the spare stage, and the
-floorplan check compares each later database with it. The table gives each
-group's lower left corner, its row orientation and the registers of those
-units within reach.
+``reports/spare_cells.txt`` from the database at the spare stage. The
+floorplan check compares the placed database with it, and on route-17's
+final database its spare_groups item passes too (39 groups, 351 cells,
+every listed register within 113.2 um, run by hand with the final database
+as input). The table gives each group's lower left corner, its row
+orientation and the registers of those units within reach.
 
 .. include:: spare_groups.rst
 
@@ -568,10 +574,11 @@ estimate. It and the items open outside sign-off are below.
        or route-16.
      - decks-1
    * - Memory BIST background
-     - The checkerboard gives equal values to cells in adjacent rows and
-       where two column groups meet, so it is not a physical checkerboard
-       (design specification, Test)
-     - None
+     - Release 1.4's checkerboard gives equal values to cells in adjacent
+       rows and where two column groups meet, so it is not a physical
+       checkerboard. Release 1.5 adds a physical background and clock-gates
+       the collars, and is not yet signed off.
+     - route-17
 
 Setup passes at +0.214 ns at slow and hold at +0.061 ns at fast in every
 mode (signoff-14). The flow gives 9 registers inside the block a later

@@ -5,10 +5,98 @@ A release of ellesmere_rect is one commit of main, built to GDS in a fresh
 clone with an empty build folder and judged by ``signoff run --release``.
 A release run counts no row of ``signoff/pending``, so every open item
 fails it, and the release is signed off only when the run gives SIGNOFF
-PASS. Releases 1.4 and 1.2 are signed off. The README (Current release)
+PASS. Releases 1.4 and 1.2 are signed off, and release 1.5 is in
+progress. The README (Current release)
 says what main holds after the latest release, and each release's run
 record (for example the Release 1.3 run record) gives its stage times,
 verdicts and figures in full.
+
+Release 1.5
+-----------
+
+Release 1.5 is not yet built to a passing sign-off. Main holds its design,
+testbench and flow. It clock-gates the memory BIST collars,
+adds a physical background to the BIST, reports the fail bits of every
+planted defect beside the port monitor, adds spare cells for metal-only
+changes and stitches the scan chains again in clock-tree order, which
+removes most hold buffers. The reasons for the RTL change after freeze are
+review row M1 and release 1.4's power table, in which the collars drew 6.18
+mW in a workload without BIST.
+
+Changes
+~~~~~~~
+
+* Every collar register is clocked through the collar's own clock gate,
+  open while its macro takes part in a run, at the fail clear and in reset,
+  with scan_en as test enable. The controller's sequencer, broadcast and
+  fail retime registers have one more gate. A checker in each gated clock
+  path (``rect_gate_check``) fails a run at the first pulse that its enable
+  terms do not call for, and sign-off keeps it whole in the mutants'
+  simulations (design specification, BIST clock gating).
+* The BIST runs March C- over three backgrounds. The third, v XOR A[0] XOR
+  A[2], puts opposite values in every pair of physically neighbouring cells
+  of all three macro types. A slow bridge between physical neighbours joins
+  the fault list as class 5, and only the third background catches it.
+* The testbench was opened for this change and is to be locked again
+  from this release. Its changes by file against release 1.4 are in the
+  route-17 run record. The rectifier's checks did not change.
+* Run faults makes six passes, reads the fail bits of every pass and prints
+  a line for each macro with the fault planted, its fail bit and the port
+  monitor's deviations, so every planted defect shows which checks catch
+  it. Fourteen patches (nine rebased, five new) make sign-off's faults check
+  see the runs fail.
+* A flow stage places 39 groups of spare cells (a scan flop, NAND2, NOR2,
+  two inverters, a mux and a buffer, 5,024 um2 in all) within 112 um of
+  every register of the control units, the register file, the MBIST
+  controller and the output packer. The integration notes list each
+  group.
+* The tree stage stitches the scan chains again in clock-tree order, so a
+  shift hop no longer crosses between the clock port's two trees. Route-16
+  held 1,872 hold buffers, 1,103 of them on shift paths (run hold-1).
+* The useful-skew stage tries up to 64 registers, no longer treats the
+  reset ports' maximum-delay paths as port budgets, and runs a second pass
+  on its own extracted routes. On route-17's first build the stage left
+  setup at +0.158 ns, and with the first two changes at +0.188 ns.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The first build, route-17, ran in a fresh clone with an empty build
+folder and came forward twice for the useful-skew stage before ``make
+signoff`` at commit cd86733. Its goals all pass: power 58.16 mW, cell area
+1,037,784 um2, setup +0.213 ns and hold +0.063 ns, with the collars at
+0.130 mW and 558 hold buffers against 1,872. Sign-off failed on
+equivalence, the RTL comparison and gate simulation, because the scan
+re-stitch at the tree stage moved the input of a buffer that also fed the
+register file's write logic at two chain tails, and on the clock pin slew
+at the typical corner (168.87 ps against 150 ps at three pins of one
+branch net). The re-stitch is mended and now checks that no input off the
+scan paths changes source (commit 721eecb). The clock pin slew is open. The
+run record is route-17.
+
+Verdict
+~~~~~~~
+
+Release 1.5 is not signed off and has no release run yet. Release 1.4
+stays the signed-off release.
+
+Known open items
+~~~~~~~~~~~~~~~~
+
+* Sign-off's macro power counts each access by the product of the enables'
+  duties (the own:macro_power row).
+* The height-stage capture registers lie up to about 260 um from their
+  pins, because bounds under the pins made the global placer diverge.
+* The kit's extra DRC decks and density rules were not run on route-17,
+  and the block has no metal fill.
+* Clock pin slew at the typical corner: route-17's tree put three
+  pair-select registers and an output packer register on one branch net
+  about 750 um long (run route-17).
+* Mutant survivors 11, 14, 16 and 22 of the draw over all modules and 91
+  and 95 of the control draw (release record).
+* Bench time is over the 40 s that sign-off asks of a bench, which it notes.
+* The other causes of hold buffers (register file to tile control, input
+  ports, macro inputs) are traced but not changed (run hold-1).
 
 Release 1.4
 -----------

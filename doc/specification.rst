@@ -1181,7 +1181,7 @@ registers by a few um, and the floorplan check allows 10% beyond the reach
 (123.2 um) on the placed database.
 
 The stage writes ``reports/spare_cells.txt`` from the database, and the
-floorplan check compares every later database with it: each listed cell
+floorplan check compares a later database with it (the placed one in CI): each listed cell
 must be there with its master and place, fixed, dont_touch unless it is the
 flop, with its inputs on its group's ties and its outputs open.
 
@@ -1329,15 +1329,24 @@ capture registers through the 2x2 read select and the wire into the spine.
 Its own outgoing paths keep more than 1 ns of setup slack (1.2 ns at global
 route), so a stage after the second round (``flow/skew.tcl``) gives such
 registers a later clock: from a fresh extraction, it takes the registers
-whose data path still misses setup, leaves out any register whose data
-input has a path from an input port or whose output has a path to an
-output port (sign-off holds those near the mean clock arrival), and puts sg13g2_buf_1 cells one at a time in front of each
-register's clock pin, up to four, until its data path has 0.21 ns of setup
-slack. A buffer is taken out again if the register's outgoing paths would
+whose data path still misses setup, up to 64 of them, leaves out any
+register whose data input has a path from an input port or whose output has
+a path to an output port (sign-off holds those near the mean clock arrival),
+and puts sg13g2_buf_1 cells one at a time in front of each register's clock
+pin, up to four, until its data path has 0.21 ns of setup slack. The reset
+ports do not count as such paths here, because their paths are a maximum
+delay with clock latency ignored, which a later clock does not change. On
+route-17 they had kept a register with a synchronous reset
+(``tag_pending[8]``) at +0.158 ns. A buffer is taken out again if the register's outgoing paths would
 keep less than 0.21 ns of setup slack, or its data and scan inputs less than
 0.06 ns of hold, at either corner under the flow's constraints (scan enable
 free, test mode static). The stage times its new buffers' nets without
-wires, so a third round after it repairs hold alone on the routed result. The new buffers join their register's fence and are
+wires, so it runs a second pass (``flow/skew2.tcl``) on the first pass's
+extracted routes, which skews the registers that those routes took under
+the target. On route-17 the first pass met the target at all 45 registers
+that it tried, and its 156 rerouted nets then took ``tag_row[60]``, which it
+had not touched, from +0.210 to +0.188 ns. A third round after the second
+pass repairs hold alone on the routed result. The new buffers join their register's fence and are
 legalized, and the changed nets are routed as in a repair round, with the
 open check and antenna repair after them. In shift mode every scan flop is
 a register on a port path (through ``scan_en``), held within 1.2 ns of the

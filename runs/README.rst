@@ -526,6 +526,27 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - 0 router violations
      - 1.046 cells
      - 63,983 placed
+   * - hold-1
+     - 925f9e3
+     - route-16's hold buffers by stage and path; the tree stage's
+       re-stitch in clock-tree order trialled on its databases
+     - +0.15 (tree stage)
+     - 0
+     - +0.037 (tree stage)
+     - n/a
+     - n/a
+     - n/a
+   * - route-17
+     - cd86733
+     - GDS and make signoff, clean clone brought forward twice (SIGNOFF
+       FAIL: equiv, rtl, gatesim, clocks, record); release 1.5's first
+       build
+     - +0.213 (sign-off)
+     - 0
+     - +0.063 (sign-off, fast)
+     - 0, then 0 router violations
+     - 1.038 cells
+     - 63,602 placed
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``model-1.rst``, ``route-1.rst``, ``bench-2.rst``, ``logic-1.rst``,
@@ -537,7 +558,8 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``power-1.rst``, ``timing-1.rst``, ``route-14.rst`` (with its trials of a
 third repair round), ``power-2.rst``, ``power-3.rst``, ``route-15.rst``, ``release-1.3.rst``
 (with signoff-13), ``electrical-1.rst``, ``mutants-5.rst`` and
-``release-1.4.rst`` (with route-16 and signoff-14).
+``release-1.4.rst`` (with route-16 and signoff-14), ``hold-1.rst`` and
+``route-17.rst``.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is
 written by ``signoff run signoff/ellesmere_rect.toml --record`` (run
