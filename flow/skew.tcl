@@ -204,7 +204,7 @@ foreach inst_name $registers {
     $inst_name $buffers $start_setup $end_setup [worst_of $outputs setup] [worst_of $data hold] $reason]
   if {$buffers > 0} { incr skewed }
 }
-puts "skew: $skewed registers skewed, $added buffers tried"
+puts "skew: $skewed registers skewed, [expr {$added - $first_buffer}] buffers tried"
 
 # The new buffers join their register's fence, and are legalized
 join_fences $block

@@ -50,7 +50,6 @@ FLOW_NAMES = [
     ("repair", r"(fanout|load_slew|max_cap|max_length|wire|rebuffer|split|buffer|clone)\d+"),
     ("channel feed", r"channel_feed_\d+"),
     ("port", r"(input|output)\d+"),
-    ("spare", r"spare_\d+_\w+"),
 ]
 FLOW_PATTERNS = [(kind, re.compile(pattern + "$")) for kind, pattern in FLOW_NAMES]
 
@@ -466,7 +465,7 @@ def main():
         named = next((label for label, pattern in FLOW_PATTERNS if pattern.match(name)), None)
         if master["macro"]:
             kind[name] = "macro"
-        elif named == "spare":
+        elif SPARE_PATTERN.match(name):
             kind[name] = "spare"
         elif master["filler"] or not master["counted"]:
             kind[name] = "fill"
