@@ -75,7 +75,14 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Crossings between tck and clk
-# Every such path ends in a two-flop synchronizer, so it is bounded to one core period and has no hold check.
+# The BIST request, acknowledge and done levels end in two-flop synchronizers. The TAP's select and inject
+# fields into the BIST controller, and the controller's fail bits into the TAP's shift register, cross with
+# no synchronizer as qualified buses. Select and inject change only with the Update-DR that raises the
+# request, and the controller takes them only while its synchronized request is high, two or more clk edges
+# after the change. The fail bits are final before done rises and stay unchanged for at least 32 clk cycles
+# after it falls, and the TAP takes them only while its synchronized done is high and no request of its own
+# waits to be taken. Every such path is therefore bounded to one core period and has no hold check, and the
+# hold false path rests on this handshake.
 # No path joins tck and s_axil_aclk, so that pair needs no exception.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]

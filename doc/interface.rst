@@ -292,8 +292,9 @@ saturate at 0xFFFFFFFF.
 Tile start
 ~~~~~~~~~~
 
-Writing START sets PENDING. The core accepts the start once it is idle and
-no BIST runs, copies the shadowed registers, clears PENDING and sets BUSY.
+Writing START sets PENDING. The core accepts the start once it is idle, no
+BIST run is busy and no BIST request taken before the START waits. It then
+copies the shadowed registers, clears PENDING and sets BUSY.
 While PENDING is set, a write to a shadowed register is held (AWREADY and
 WREADY stay low) until the copy is taken, so it belongs to the next tile.
 START written while PENDING is set has no further effect. A tile of W = 0
@@ -329,7 +330,9 @@ Register write against tile start A write accepted before START is in the
                                   tile.
 Tile start against BIST start     In one core cycle, the tile start wins and
                                   the BIST start waits. Each otherwise waits
-                                  until the other has finished.
+                                  until the other has finished, so a BIST
+                                  request taken while a tile runs goes ahead
+                                  of every START written after it.
 Reset against a transfer          A reset ends every transfer of its
                                   interfaces. No port accepts a transfer
                                   while its domain is in reset.
@@ -355,7 +358,8 @@ Reset              Effect alone                                 Minimum
                    ``irq``. A running tile or BIST run goes on  ``s_axil_aclk``
                    to its end, and its DONE is lost.            cycles
 ``trst_n``         Resets the TAP to Test-Logic-Reset. A BIST   1 ``tck``
-                   run goes on to its end. No BIST starts.      cycle, or
+                   run goes on to its end. No new request is    cycle, or
+                   raised.
                                                                 asynchronous
 ================== ============================================ ==========
 
@@ -365,10 +369,7 @@ input is low. A tile ended by ``rst_n`` does not set DONE. The DONE of a
 tile that was running during ``s_axil_aresetn`` is never set. A tile start
 that meets ``s_axil_aresetn`` is either accepted whole or cancelled. The TAP
 reset is asynchronous, so the clear path from ``trst_n`` to ``tdo`` and
-``tdo_en`` is the one path from an input port to an output port. A
-``trst_n`` that arrives within three ``clk`` cycles of the Update-DR that
-raised start can still let that run begin, because the request has already
-crossed.
+``tdo_en`` is the one path from an input port to an output port.
 
 The interconnect, the correlator and the AXI4-Lite master are reset with
 the interface that they share with the block. Because clearing is
@@ -398,13 +399,24 @@ bank). At LANES = 3 the select and fail fields have 14 bits and both data
 registers 16.
 
 A BIST run is requested by an Update-DR of ``MBIST_CTRL`` with start set,
-and the request stays raised until an Update-DR with start clear. Select
-and inject are taken only by the Update-DR that raises start. The core
-starts a run only on a rising request that it has seen low since its own
-reset, so neither reset alone starts a run. Done rises after the fail bits
-are final, and falls when the next run is accepted or at a core reset. The
-TAP captures the fail bits only while done is high, so after ``rst_n`` they
-read 0 until the next run ends. A run tests every selected macro with
+and the request stays raised until an Update-DR with start clear or
+Test-Logic-Reset. Select and inject are taken only by the Update-DR that
+raises start. While the request is raised, another Update-DR with start set
+changes nothing. The core takes a request once it is idle, and a request
+raised while a run is busy when that run ends, so that its own run follows
+with its own select and inject. A request cleared before the core takes it
+does not run. A request that the core has taken runs, even if start is
+cleared or ``trst_n`` comes before it begins. The core takes only a rising
+request that it has seen low since its own reset, so neither reset alone
+starts a run.
+
+``MBIST_STATUS`` reports on the request that the TAP raised last. From the
+raise until the core has taken that request, busy and done read 0, so you
+never read the done and fail bits of an earlier run as your own. Busy then
+reads 1 until the run ends, as long as the request stays raised. Done rises
+after the fail bits are final, and falls when the core takes the next
+request or at a core reset. The TAP captures the fail bits only while it
+reports done, so after ``rst_n`` they read 0 until the next run ends. A run tests every selected macro with
 March C- over the solid, column and physical backgrounds.
 Inject error flips one bit of the compare in each selected macro, so that
 each of them reports a fail.

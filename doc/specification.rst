@@ -439,11 +439,20 @@ treats the start request as low. A tile-start handshake that a reset cuts
 therefore ends with both sides at rest, and neither side sees a false
 acknowledge or a false DONE.
 
-The BIST request from the TAP is a four-phase level that resets to 0. After
-``rst_n`` the core accepts a request only after it has seen the request low,
-so a reset of either side alone does not start a run. The select and inject
-fields are captured by the core on the synchronized rising request, and the
-TAP captures the fail bits only while its synchronized done is high.
+The BIST request from the TAP is a level that resets to 0. The TAP raises
+it on any Update-DR with start set while it is low, whatever the core is
+doing, and lowers it on start clear or at Test-Logic-Reset. The core takes a
+rising request when it is idle, or at the end of the run that it meets, and
+then raises its acknowledge, which falls again when the request falls. After
+``rst_n`` the core takes a request only after it has seen the request low, so
+a reset of either side alone does not start a run. The select and inject
+fields change only with a rising request, and the core takes them only while
+its synchronized request is high, two or more ``clk`` edges after the
+change. A fall and a new rise are at least four ``tck`` cycles apart, so the
+core cannot miss a new request. From a raise until it has seen the
+acknowledge low and then high with done low, the TAP reports neither busy
+nor done. It captures the fail bits only while it reports done, so a host
+never reads an earlier run's result as that of its new request.
 
 The minimum lengths in the interface specification (Resets) are derived from
 the worst case of each step in sequence. A reset of ``rst_n`` alone counts in
@@ -508,8 +517,10 @@ the address, the operation and the background are broadcast. A collar's fail
 flag is sticky and is cleared when a run is accepted. Done rises only after
 the fail bits are final. The macros get no access in the cycle before and
 the cycle after A_BIST_EN changes, as their datasheet requires. One arbiter
-in the core domain takes tile starts and BIST starts, and a tile start wins
-when both arrive in one cycle.
+in the core domain takes tile starts and BIST starts in the order in which
+they arrive, and a tile start wins when both arrive in one cycle. A BIST
+request that arrives while no tile start is pending holds every later tile
+start off until its grant.
 
 BIST clock gating
 ~~~~~~~~~~~~~~~~~

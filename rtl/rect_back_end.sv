@@ -198,7 +198,7 @@ module rect_back_end #(
           end
         end
         TILE_CLEAR: begin
-          if (quiet) begin
+          if (tags_clear) begin
             state <= TILE_RUN;
           end
         end

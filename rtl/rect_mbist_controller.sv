@@ -55,6 +55,8 @@ module rect_mbist_controller #(
   logic [MACROS-1:0] fail_q;
   logic clear_q;
   logic bist_enable_reg;
+  logic run_end;
+  logic take;
 
   logic sequence_clk;
   logic gated_sequence_clk;
@@ -82,8 +84,16 @@ module rect_mbist_controller #(
   );
 
   // Take a rising request and capture its select and inject
-  // The TAP changes select and inject only together with a rising request, so
-  // they are stable by the time the synchronized request is seen here.
+  // A request is taken when the controller is idle, or at the end of a run when it rose
+  // during that run, so that its own run follows at once and that run's done never rises.
+  // The TAP changes select and inject only together with a rising request, and a fall and
+  // a new rise are at least four tck cycles apart, so they have been stable for two or more
+  // clk edges whenever the synchronized request is high.
+  // The acknowledge says that the request taken last is still raised: it rises when a request
+  // is taken and falls when the request falls, also while its run goes on.
+  assign run_end = phase_q == ENABLE_OFF && count_q == 6'(GUARD_CYCLES - 1);
+  assign take = request_sync && seen_low_q && (phase_q == IDLE || run_end);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seen_low_q <= 1'b0;
@@ -94,19 +104,16 @@ module rect_mbist_controller #(
     end else begin
       if (!request_sync) begin
         seen_low_q <= 1'b1;
+        acknowledge_q <= 1'b0;
       end
 
-      if (request_sync && seen_low_q && !acknowledge_q) begin
+      if (take) begin
         seen_low_q <= 1'b0;
         acknowledge_q <= 1'b1;
         done_q <= 1'b0;
         select_q <= request_select;
         inject_q <= request_inject;
-      end else if (acknowledge_q && !request_sync && phase_q == IDLE) begin
-        acknowledge_q <= 1'b0;
-      end
-
-      if (phase_q == ENABLE_OFF && count_q == 6'(GUARD_CYCLES - 1)) begin
+      end else if (run_end) begin
         done_q <= 1'b1;
       end
     end
@@ -129,7 +136,7 @@ module rect_mbist_controller #(
       case (phase_q)
         IDLE: begin
           count_q <= '0;
-          if (request_sync && seen_low_q && !acknowledge_q) begin
+          if (take) begin
             phase_q <= WAIT_GRANT;
           end
         end
@@ -166,8 +173,9 @@ module rect_mbist_controller #(
           end
         end
         default: begin
-          if (count_q == 6'(GUARD_CYCLES - 1)) begin
-            phase_q <= IDLE;
+          if (run_end) begin
+            count_q <= '0;
+            phase_q <= take ? WAIT_GRANT : IDLE;
           end
         end
       endcase

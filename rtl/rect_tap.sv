@@ -57,6 +57,10 @@ module rect_tap #(
   logic inject_q;
   logic acknowledge_sync;
   logic done_sync;
+  logic raise;
+  logic wait_q;
+  logic acknowledge_low_q;
+  logic report_done;
 
   // State transitions
   always_comb begin
@@ -151,9 +155,9 @@ module rect_tap #(
         IR_IDCODE: dr_shift_q <= IDCODE_VALUE;
         IR_MBIST_CTRL: dr_shift_q[MBIST_W-1:0] <= {select_q, inject_q, request_q};
         IR_MBIST_STATUS: begin
-          dr_shift_q[0] <= acknowledge_sync & !done_sync;
-          dr_shift_q[1] <= done_sync;
-          dr_shift_q[MBIST_W-1:2] <= done_sync ? mbist_fail : '0;
+          dr_shift_q[0] <= !wait_q & acknowledge_sync & !done_sync;
+          dr_shift_q[1] <= report_done;
+          dr_shift_q[MBIST_W-1:2] <= report_done ? mbist_fail : '0;
         end
         default: dr_shift_q[0] <= 1'b0;
       endcase
@@ -163,25 +167,45 @@ module rect_tap #(
   end
 
   // MBIST request on Update-DR
-  // A start is taken only while the core has dropped its acknowledge, so that
-  // the core sees every request low before it rises again.
+  // An Update-DR with start set raises a request that is low, whatever the core is doing,
+  // and one with start clear drops it. The core takes a request raised during a run when
+  // that run ends.
+  // wait_q marks a raised request that the TAP has not yet seen taken: the acknowledge seen
+  // low after the raise and then high, with done low. Until then MBIST_STATUS reports neither
+  // busy nor done, so the host never reads the done and fail bits of an earlier run as its own.
+  assign raise = state_q == UPDATE_DR && ir_q == IR_MBIST_CTRL && dr_shift_q[0] && !request_q;
+
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       request_q <= 1'b0;
+      wait_q <= 1'b0;
+      acknowledge_low_q <= 1'b0;
     end else if (state_q == TEST_LOGIC_RESET) begin
       request_q <= 1'b0;
-    end else if (state_q == UPDATE_DR && ir_q == IR_MBIST_CTRL) begin
-      if (!dr_shift_q[0]) begin
-        request_q <= 1'b0;
-      end else if (!request_q && !acknowledge_sync) begin
-        request_q <= 1'b1;
+      wait_q <= 1'b0;
+      acknowledge_low_q <= 1'b0;
+    end else if (raise) begin
+      request_q <= 1'b1;
+      wait_q <= 1'b1;
+      acknowledge_low_q <= 1'b0;
+    end else if (state_q == UPDATE_DR && ir_q == IR_MBIST_CTRL && !dr_shift_q[0]) begin
+      request_q <= 1'b0;
+      wait_q <= 1'b0;
+    end else if (wait_q) begin
+      if (!acknowledge_sync) begin
+        acknowledge_low_q <= 1'b1;
+      end
+      if (acknowledge_sync && acknowledge_low_q && !done_sync) begin
+        wait_q <= 1'b0;
       end
     end
   end
 
+  assign report_done = done_sync & !wait_q;
+
   // Select and inject have no reset and change only with a rising request
   always_ff @(negedge tck) begin
-    if (state_q == UPDATE_DR && ir_q == IR_MBIST_CTRL && dr_shift_q[0] && !request_q && !acknowledge_sync) begin
+    if (raise) begin
       select_q <= dr_shift_q[MBIST_W-1:2];
       inject_q <= dr_shift_q[1];
     end

@@ -63,6 +63,8 @@ module rect_tile_control (
   logic start_q;
   logic grant_q;
   logic request_seen;
+  logic tile_pending;
+  logic bist_first_q;
   logic accept;
   logic grant;
   logic empty_tile;
@@ -86,10 +88,13 @@ module rect_tile_control (
   logic [31:0] beat_count_q;
 
   // Arbitrate tile start against BIST start
-  // A tile start wins in the cycle in which both are possible. The grant blocks
-  // tile starts until the BIST controller reports its own running state.
+  // The one that arrives first goes first, and a tile start wins when both arrive in
+  // one cycle. bist_first_q records a BIST request that arrived while no tile start was
+  // pending: it holds every later tile start off until the grant. The grant blocks tile
+  // starts until the BIST controller reports its own running state.
   assign request_seen = start_request & !axil_reset_notice;
-  assign accept = request_seen && !acknowledge_q && state_q == IDLE && !bist_running && !grant_q;
+  assign tile_pending = request_seen && !acknowledge_q;
+  assign accept = tile_pending && state_q == IDLE && !bist_running && !grant_q && !bist_first_q;
   assign grant = bist_request && !accept && state_q == IDLE && !bist_running && !grant_q
               && front_end_idle && back_end_idle;
   assign empty_tile = next_tile_width == '0 || next_tile_height == '0;
@@ -104,9 +109,11 @@ module rect_tile_control (
       acknowledge_q <= 1'b0;
       start_q <= 1'b0;
       grant_q <= 1'b0;
+      bist_first_q <= 1'b0;
     end else begin
       start_q <= 1'b0;
       grant_q <= grant;
+      bist_first_q <= bist_request && (bist_first_q || !tile_pending);
 
       if (accept) begin
         acknowledge_q <= 1'b1;

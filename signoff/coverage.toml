@@ -19,5 +19,5 @@ reason = "A span starts at most LANES - 1 pixels into its row, so an offset of t
 # Tile clear that waits
 [[coverage.exclude]]
 module = "rect_back_end"
-text = ["if (quiet) begin"]
-reason = "The drain state leaves only when no burst is outstanding and the loader is idle, and nothing reads between tiles, so the clear never finds a read in flight."
+text = ["if (tags_clear) begin"]
+reason = "The clear state's wait for no outstanding burst and an idle loader. The drain state leaves only when no burst is outstanding and the loader is idle, and nothing reads between tiles, so the clear never finds a read in flight."

@@ -36,31 +36,31 @@ scheme = "synchroniser"
 from = ["u_tap.mbist_request"]
 to = ["u_mbist.u_request_sync.stage_q"]
 stages = 2
-reason = "Four-phase request level from the TAP, changed only on Update-DR."
+reason = "Request level from the TAP, changed only on Update-DR and at Test-Logic-Reset."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.acknowledge"]
 to = ["u_tap.u_acknowledge_sync.stage_q"]
 stages = 2
-reason = "Four-phase acknowledge level back to the TAP."
+reason = "Acknowledge level back to the TAP, raised when the core takes a request and lowered when that request falls."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done"]
 to = ["u_tap.u_done_sync.stage_q"]
 stages = 2
-reason = "Done level, raised after the fail bits are final and held until the next run is accepted."
+reason = "Done level, raised after the fail bits are final and held until the next request is taken or a core reset."
 
 # BIST fields
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.mbist_select", "u_tap.mbist_inject"]
 to = ["u_mbist.bist_select", "u_mbist.bist_inject"]
-reason = "Select and inject change only with the Update-DR that raises the request, and the core captures them on the synchronized rising request."
+reason = "Select and inject change only with the Update-DR that raises the request, and the core takes them only while its synchronized request is high, two or more clk edges after the change."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail"]
 to = ["u_tap.dr_shift_q"]
-reason = "The TAP captures the fail bits only while its synchronized done is high. They are final before done rises and stay unchanged for at least 32 clk cycles after it falls."
+reason = "The TAP captures the fail bits only while its synchronized done is high and no request of its own waits to be taken. They are final before done rises and stay unchanged for at least 32 clk cycles after it falls."
