@@ -94,42 +94,120 @@ foreach inst [$block getInsts] {
   }
   puts "cts: [$inst getName] drove [llength $sinks] pins, split into [llength $groups] groups"
 }
-# Lift the sinks off branch nets
-# The builder hung one collar register on a net that fed three leaf buffers over 415 um (run
-# route-3), and its clock pin saw 187 ps of slew at typ against 150. Sinks on a net that also
-# feeds tree buffers get a buffer of their own beside them, which gives them the same number of
-# stages as the registers of the leaf buffers beside them.
-set lift_index 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} continue
-  set buffers 0
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[regexp {^(clkbuf_|clock_split_)} [[$iterm getInst] getName]]} {
-      incr buffers
-    } else {
-      lappend sinks $iterm
+
+# Groups of sinks near each other, at most 8 within 60 um of the group's westmost sink
+proc near_groups {sinks} {
+  set reach [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set left [lsort -command {apply {{a b} {
+    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+  }}} $sinks]
+  set groups {}
+  while {[llength $left]} {
+    set first [[lindex $left 0] getBBox]
+    set group {}
+    set rest {}
+    foreach iterm $left {
+      set box [$iterm getBBox]
+      if {[llength $group] < 8 && [$box xMin] - [$first xMin] <= $reach && abs([$box yMin] - [$first yMin]) <= $reach} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
     }
+    lappend groups $group
+    set left $rest
   }
-  if {$buffers == 0 || [llength $sinks] == 0} continue
+  return $groups
+}
+
+# Put a buffer in the middle of a group of sinks
+proc buffer_group {group name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set sum_x 0
   set sum_y 0
   set pins {}
-  foreach iterm $sinks {
+  foreach iterm $group {
     set box [$iterm getBBox]
     incr sum_x [$box xMin]
     incr sum_y [$box yMin]
     lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-    -location [list [expr {$sum_x / [llength $sinks] / double($dbu)}] [expr {$sum_y / [llength $sinks] / double($dbu)}]] \
-    -buffer_name clock_lift_$lift_index -net_name clock_lift_net_$lift_index
-  incr lift_index
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+  return [list $x $y]
+}
+
+# Tree buffers, and the sinks on their nets that are not
+proc tree_buffer {inst} {
+  return [regexp {^(clkbuf_|clock_split_|clock_lift_|clock_far_)} [$inst getName]]
+}
+proc tree_sinks {net} {
+  set buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[tree_buffer [$iterm getInst]]} {
+      incr buffers
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+# Lift the sinks off branch nets
+# The builder hung one collar register on a net that fed three leaf buffers over 415 um (run
+# route-3), and its clock pin saw 187 ps of slew at typ against 150. Sinks on a net that also
+# feeds tree buffers get a buffer beside them, which gives them the same number of stages as the
+# registers of the leaf buffers beside them. The sinks are lifted in groups by place: lifted as one,
+# pair-select registers of two line-cache banks 450 um apart shared one buffer.
+set lift_index 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  lassign [tree_sinks $net] buffers sinks
+  if {$buffers == 0 || [llength $sinks] == 0} continue
+  foreach group [near_groups $sinks] {
+    buffer_group $group clock_lift_$lift_index
+    incr lift_index
+  }
 }
 puts "cts: $lift_index groups of sinks lifted off branch nets"
+
+# Give far groups of registers a buffer of their own
+# Small gated trees and legalization leave some tree buffers 250 to 450 um from a group of their
+# registers, and on route-17 three such clock pins saw up to 169 ps of slew at typ against 150. A
+# group of registers whose middle lies more than 150 um from its driver gets a buffer in that middle.
+# Clock gates are left out: the top gates lie far apart on purpose, and the rounds below balance them.
+set far_index 0
+foreach inst [$block getInsts] {
+  if {![tree_buffer $inst]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  lassign [$inst getLocation] driver_x driver_y
+  lassign [tree_sinks $net] buffers sinks
+  set registers [lmap iterm $sinks {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
+    set iterm
+  }]
+  foreach group [near_groups $registers] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      incr sum_x [[$iterm getBBox] xMin]
+      incr sum_y [[$iterm getBBox] yMin]
+    }
+    set span [expr {(abs($sum_x / [llength $group] - $driver_x) + abs($sum_y / [llength $group] - $driver_y)) / double($dbu)}]
+    if {$span <= 150} continue
+    buffer_group $group clock_far_$far_index
+    incr far_index
+  }
+}
+puts "cts: $far_index far groups of sinks buffered"
+puts "cts: [join_fences $block] new tree buffers joined their fences"
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
