@@ -1989,6 +1989,373 @@ module ellesmere_rect_tb;
     end
   endtask
 
+  // Record read addresses, last beats and window ends by core cycle
+  longint read_addresses [$];
+  longint read_address_cycles [$];
+  longint last_beat_cycles [$];
+  int windows_ended = 0;
+  longint window_end_cycle = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && m_axi_arvalid && m_axi_arready) begin
+      read_addresses.push_back(m_axi_araddr);
+      read_address_cycles.push_back(clk_cycle);
+    end
+    if (rst_n && m_axis_tvalid && m_axis_tready && m_axis_tlast)
+      last_beat_cycles.push_back(clk_cycle);
+    if (passes_complete + windows_idle + passes_ended_early + windows_not_judged != windows_ended) begin
+      windows_ended = passes_complete + windows_idle + passes_ended_early + windows_not_judged;
+      window_end_cycle = clk_cycle;
+    end
+  end
+
+  // Tell whether an address lies in a tile's frame rows or DEM
+  function automatic bit tile_reads(const ref tile_t tile, input longint address);
+    return (address >= tile.frame_base && address < tile.frame_base + tile.frame_rows * tile.frame_stride)
+           || (address >= tile.dem_base && address < dem_end(tile));
+  endfunction
+
+  // Shift a data register from Run-Test/Idle and wait in Pause-DR
+  task automatic jtag_shift_to_pause(input int length, input logic [63:0] data_in);
+    bit unused;
+    jtag_clock(1'b1, 1'b0, unused);
+    jtag_clock(1'b0, 1'b0, unused);
+    jtag_clock(1'b0, 1'b0, unused);
+    for (int k = 0; k < length; k++)
+      jtag_clock(k == length - 1, data_in[k], unused);
+    jtag_clock(1'b0, 1'b0, unused);
+  endtask
+
+  // Leave Pause-DR through Update-DR for Run-Test/Idle
+  task automatic jtag_update_from_pause();
+    bit unused;
+    jtag_clock(1'b1, 1'b0, unused);
+    jtag_clock(1'b1, 1'b0, unused);
+    jtag_clock(1'b0, 1'b0, unused);
+  endtask
+
+  // Tile start and BIST start served in the order in which they arrive
+  task automatic test_bist_order();
+    tile_t first;
+    tile_t second;
+    tile_summary_t summary;
+    logic [13:0] every;
+    logic [15:0] bist;
+    logic [31:0] status;
+    logic [31:0] shown;
+    logic [3:0] captured;
+    int reads_before;
+    int beats_before;
+    int windows_before;
+    int busy_reads;
+    int pending_low;
+    int reads_after;
+    bit first_done;
+    longint started;
+    longint first_read;
+    longint updated;
+    longint first_end;
+    longint second_read;
+    longint second_end;
+    longint first_done_cycle;
+    longint limit;
+    measure_lanes();
+    every = 14'((1 << (status_length - 2)) - 1);
+
+    // Give each tile its own frame and DEM, so that every AR names its tile
+    first = workload_tile();
+    first.width = 4;
+    first.height = 2;
+    make_frame(first.frame_base, first.frame_stride, first.frame_rows, 65);
+    make_terrain(first, 40, 15, 67);
+    second = first;
+    second.fill = 8'h5C;
+    second.frame_base = 32'h40000;
+    second.dem_base = 32'h190000;
+    make_frame(second.frame_base, second.frame_stride, second.frame_rows, 69);
+    make_terrain(second, 40, 15, 71);
+
+    // Shift the BIST start over every macro and hold it in Pause-DR
+    monitor_select(every);
+    windows_before = windows_ended;
+    jtag_instruction(IR_MBIST_CTRL, captured);
+    jtag_shift_to_pause(status_length, {every, 1'b0, 1'b1});
+
+    // Start tile A
+    program_tile(first);
+    reads_before = read_addresses.size();
+    beats_before = last_beat_cycles.size();
+    start_tile(first, summary);
+    started = clk_cycle;
+    check(summary.filled == 0, $sformatf("tile A has %0d pixels outside the frame", summary.filled));
+
+    // Raise the request about 20 cycles after A's first AR
+    wait (read_addresses.size() > reads_before);
+    first_read = read_address_cycles[reads_before];
+    jtag_update_from_pause();
+    updated = clk_cycle;
+    $display("[%0t] %s: tile A's first AR %0d cycles after START, BIST Update-DR %0d cycles after that AR",
+             $time, run_name, first_read - started, updated - first_read);
+
+    // Check that the request is taken while A runs
+    repeat (20) @(posedge clk);
+    read_register(REG_STATUS, status);
+    $display("[%0t] %s: STATUS 0x%02h %0d cycles after the Update-DR", $time, run_name, status,
+             clk_cycle - updated);
+    check(status[STATUS_BUSY] && status[STATUS_BIST_BUSY],
+          $sformatf("STATUS 0x%02h with tile A running and a BIST request taken, expected BUSY and BIST_BUSY", status));
+
+    // Start tile B while A still runs
+    program_tile(second);
+    start_tile(second, summary);
+    check(summary.filled == 0, $sformatf("tile B has %0d pixels outside the frame", summary.filled));
+    read_register(REG_STATUS, status);
+    $display("[%0t] %s: STATUS 0x%02h after B's START, %0d cycles after A's first AR", $time, run_name, status,
+             clk_cycle - first_read);
+    check(status[STATUS_BUSY] && status[STATUS_PENDING] && status[STATUS_BIST_BUSY],
+          $sformatf("STATUS 0x%02h after B's START, expected BUSY, PENDING and BIST_BUSY", status));
+
+    // Follow STATUS until B and the run are both over
+    shown = status;
+    busy_reads = 0;
+    pending_low = 0;
+    reads_after = 0;
+    first_done = 1'b0;
+    limit = clk_cycle + 3 * BIST_PASS_CYCLES;
+    forever begin
+      longint issued;
+      int second_reads;
+      issued = clk_cycle;
+      read_register(REG_STATUS, status);
+      if (status[4:0] != shown[4:0]) begin
+        $display("[%0t] %s: STATUS 0x%02h from cycle %0d", $time, run_name, status, issued);
+        shown = status;
+      end
+
+      // Count the ARs of B issued before this read
+      second_reads = 0;
+      for (int k = reads_before; k < read_addresses.size(); k++)
+        if (tile_reads(second, read_addresses[k]) && read_address_cycles[k] < issued)
+          second_reads++;
+      if (status[STATUS_BIST_BUSY]) begin
+        busy_reads++;
+        if (!status[STATUS_PENDING])
+          pending_low++;
+        if (second_reads > 0)
+          reads_after++;
+      end
+
+      // Clear A's DONE, so that B's shows
+      if (status[STATUS_DONE] && !first_done) begin
+        first_done = 1'b1;
+        first_done_cycle = issued;
+        write_register(REG_STATUS, 32'h4);
+      end
+
+      if (!status[STATUS_BUSY] && !status[STATUS_PENDING] && !status[STATUS_BIST_BUSY]
+          && u_sink.expected.size() == 0)
+        break;
+      if (clk_cycle > limit) begin
+        fail($sformatf("tile B or the BIST run not over after %0d cycles, STATUS 0x%02h", 3 * BIST_PASS_CYCLES,
+                       status));
+        break;
+      end
+    end
+
+    // Report the cycle counts
+    first_end = last_beat_cycles.size() > beats_before ? last_beat_cycles[beats_before] : -1;
+    second_end = last_beat_cycles.size() > beats_before + 1 ? last_beat_cycles[beats_before + 1] : -1;
+    second_read = -1;
+    for (int k = reads_before; k < read_addresses.size() && second_read < 0; k++)
+      if (tile_reads(second, read_addresses[k]))
+        second_read = read_address_cycles[k];
+    $display("[%0t] %s: tile A's last beat in cycle %0d, %0d cycles after its first AR, DONE read in cycle %0d",
+             $time, run_name, first_end, first_end - first_read, first_done ? first_done_cycle : -1);
+    $display("[%0t] %s: BIST windows ended in cycle %0d, %0d cycles after A's last beat",
+             $time, run_name, window_end_cycle, window_end_cycle - first_end);
+    $display("[%0t] %s: tile B's first AR in cycle %0d, %0d cycles after A's last beat and %0d after the BIST windows ended",
+             $time, run_name, second_read, second_read - first_end, second_read - window_end_cycle);
+    $display("[%0t] %s: tile B's last beat in cycle %0d", $time, run_name, second_end);
+    $display("[%0t] %s: %0d STATUS reads with BIST_BUSY after B's START, %0d with PENDING low, %0d after an AR of B",
+             $time, run_name, busy_reads, pending_low, reads_after);
+
+    // Check that the run follows A and B follows the run
+    check(first_done, "DONE never seen for tile A");
+    check(first_end >= 0 && second_end >= 0, "tile A or B never sent its last beat");
+    check(windows_ended - windows_before == status_length - 2,
+          $sformatf("%0d BIST windows ended, expected %0d", windows_ended - windows_before, status_length - 2));
+    check(window_end_cycle - first_end >= BIST_PASS_CYCLES,
+          $sformatf("BIST windows ended %0d cycles after A's last beat, so the run began before A had finished",
+                    window_end_cycle - first_end));
+    check(second_read > window_end_cycle,
+          $sformatf("tile B's first AR in cycle %0d, before the BIST windows ended in cycle %0d", second_read,
+                    window_end_cycle));
+    check(busy_reads > 0, "BIST_BUSY never read after B's START");
+    check(pending_low == 0, $sformatf("%0d STATUS reads with BIST_BUSY and PENDING low", pending_low));
+    check(reads_after == 0, $sformatf("%0d STATUS reads with BIST_BUSY issued after an AR of B", reads_after));
+
+    // Check that B ran to its end
+    check(u_sink.expected.size() == 0, $sformatf("%0d expected beats never arrived", u_sink.expected.size()));
+    check(u_sink.tiles_seen == 2, $sformatf("%0d tiles seen, expected 2", u_sink.tiles_seen));
+    read_register(REG_STATUS, status);
+    check(status[STATUS_DONE], $sformatf("DONE not set at the end of tile B, STATUS 0x%02h", status));
+    check_rerr(status, 1'b0);
+    write_register(REG_STATUS, 32'hC);
+
+    // Check the run's done and fail bits
+    bist_status(bist);
+    $display("[%0t] %s: MBIST_STATUS 0x%04h", $time, run_name, bist);
+    check(bist[1:0] == 2'b10 && (bist[15:2] & every) == 14'h0,
+          $sformatf("MBIST_STATUS 0x%04h after the run, expected done and no fail bit", bist));
+    monitor_runs(1, "BIST between tiles A and B");
+    bist_request(every, 1'b0, 1'b0);
+  endtask
+
+  // Drop the request of a busy run, raise it again for one macro with inject, and follow
+  // MBIST_STATUS to the done of the second run
+  task automatic bist_restart_case(input string name, input bit by_reset, input int busy_cycles,
+                                   input int macro);
+    logic [13:0] every;
+    logic [13:0] single;
+    logic [15:0] status;
+    logic [15:0] shown;
+    logic [31:0] data;
+    logic [63:0] data_out;
+    logic [3:0] captured;
+    int macros;
+    int windows_before;
+    int reads;
+    int stage;
+    longint updated;
+    longint raised;
+    longint first_end;
+    longint taken;
+    longint done_cycle;
+    longint limit;
+    macros = status_length - 2;
+    every = 14'((1 << macros) - 1);
+    single = 14'(1 << macro) & every;
+    $display("[%0t] %s: %s: first run over every macro, second run over macro %0d with inject", $time,
+             run_name, name, macro);
+
+    // Start a run over every macro
+    windows_before = windows_ended;
+    bist_request(every, 1'b0, 1'b1);
+    updated = clk_cycle;
+    repeat (busy_cycles) @(posedge clk);
+    read_register(REG_STATUS, data);
+    check(data[STATUS_BIST_BUSY], $sformatf("%s: STATUS 0x%02h %0d cycles into the first run", name, data,
+                                            busy_cycles));
+
+    // Drop the request of the busy run
+    if (by_reset) begin
+      pulse_tap_reset();
+      jtag_reset();
+    end else begin
+      bist_request(every, 1'b0, 1'b0);
+    end
+    $display("[%0t] %s: %s: request dropped %0d cycles after the first Update-DR", $time, run_name, name,
+             clk_cycle - updated);
+
+    // Raise it again for one macro with inject
+    // Leave the monitors on the first run's selection until its windows have ended, because
+    // they judge every access against the selection of the moment.
+    jtag_instruction(IR_MBIST_CTRL, captured);
+    jtag_data(status_length, {single, 1'b1, 1'b1}, data_out);
+    raised = clk_cycle;
+
+    // Capture MBIST_CTRL, shifting the same word back so that its Update-DR changes nothing
+    jtag_data(status_length, {single, 1'b1, 1'b1}, data_out);
+    $display("[%0t] %s: %s: MBIST_CTRL captures 0x%04h after the raise", $time, run_name, name,
+             data_out[15:0] & 16'((1 << status_length) - 1));
+    check(data_out[0] && data_out[1] && (data_out[15:2] & every) == single,
+          $sformatf("%s: MBIST_CTRL captures 0x%04h after the raise, expected start, inject and select 0x%04h",
+                    name, data_out[15:0] & 16'((1 << status_length) - 1), single));
+
+    limit = raised + 3 * BIST_PASS_CYCLES;
+    first_end = -1;
+    taken = -1;
+    done_cycle = -1;
+    fork
+      // Move the monitors to the second selection between the runs
+      begin
+        while (windows_ended - windows_before < macros && clk_cycle < limit)
+          @(posedge clk);
+        if (windows_ended - windows_before >= macros) begin
+          first_end = window_end_cycle;
+          $display("[%0t] %s: %s: first run's windows ended in cycle %0d, %0d cycles after its Update-DR",
+                   $time, run_name, name, first_end, first_end - updated);
+        end
+        monitor_runs(1, $sformatf("%s, first run", name));
+        monitor_select(single);
+      end
+
+      // Shift MBIST_STATUS out until done
+      begin
+        jtag_instruction(IR_MBIST_STATUS, captured);
+        shown = 16'hFFFF;
+        reads = 0;
+        stage = 0;
+        forever begin
+          longint issued;
+          issued = clk_cycle;
+          jtag_data(status_length, 64'h0, data_out);
+          status = data_out[15:0];
+          reads++;
+          if (status != shown) begin
+            $display("[%0t] %s: %s: MBIST_STATUS 0x%04h from cycle %0d, %0d cycles after the raise", $time,
+                     run_name, name, status, issued, issued - raised);
+            shown = status;
+          end
+          check(status[1] || (status[15:2] & every) == 14'h0,
+                $sformatf("%s: MBIST_STATUS 0x%04h gives fail bits without done", name, status));
+          check(!(status[0] && status[1]), $sformatf("%s: MBIST_STATUS 0x%04h busy and done", name, status));
+          if (status[0] && stage == 0) begin
+            stage = 1;
+            taken = issued;
+          end
+          check(status[0] || status[1] || stage == 0,
+                $sformatf("%s: MBIST_STATUS 0x%04h, busy fell without done", name, status));
+          if (status[1]) begin
+            done_cycle = issued;
+            break;
+          end
+          if (clk_cycle > limit) begin
+            fail($sformatf("%s: MBIST_STATUS 0x%04h, not done %0d cycles after the raise", name, status,
+                           clk_cycle - raised));
+            break;
+          end
+        end
+      end
+    join
+
+    // Report the cycle counts
+    $display("[%0t] %s: %s: %0d status reads, busy first read in cycle %0d, done first read in cycle %0d, %0d cycles after the first run's end",
+             $time, run_name, name, reads, taken, done_cycle, done_cycle - first_end);
+    $display("[%0t] %s: %s: fail bits 0x%04h at done", $time, run_name, name, status[15:2] & every);
+
+    // Check that only the second run's done and fail bits were reported
+    check(first_end >= 0, $sformatf("%s: the first run's windows never ended", name));
+    check(first_end - updated >= BIST_PASS_CYCLES,
+          $sformatf("%s: first run ended %0d cycles after its Update-DR", name, first_end - updated));
+    check(taken > first_end,
+          $sformatf("%s: busy read in cycle %0d, before the first run ended in cycle %0d", name, taken, first_end));
+    check(done_cycle >= 0 && done_cycle - first_end >= BIST_PASS_CYCLES,
+          $sformatf("%s: done read %0d cycles after the first run ended, expected a whole second run", name,
+                    done_cycle - first_end));
+    check((status[15:2] & every) == single,
+          $sformatf("%s: fail bits 0x%04h at done, expected 0x%04h", name, status[15:2] & every, single));
+    monitor_runs(1, $sformatf("%s, second run", name));
+    bist_request(every, 1'b0, 1'b0);
+  endtask
+
+  // Raise a start during a run, once after trst_n and once after start clear
+  task automatic test_bist_restart();
+    measure_lanes();
+    bist_restart_case("trst_n", 1'b1, 6000, 7);
+    bist_restart_case("start clear", 1'b0, 4000, 3);
+  endtask
+
   // Watchdog
   initial begin
     longint limit_ns;
@@ -2033,6 +2400,8 @@ module ellesmere_rect_tb;
       "resets": test_resets();
       "jtag": test_jtag();
       "bist": test_bist();
+      "bist_order": test_bist_order();
+      "bist_restart": test_bist_restart();
       "faults": test_faults();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
