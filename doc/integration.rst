@@ -180,8 +180,8 @@ is low within four of its clock cycles after the reset falls, not at the
 falling edge itself. The partners are in reset over that time and must
 ignore the block's VALID outputs. The block accepts an asynchronous release.
 If a partner needs the release synchronous to its clock, as AXI partners
-usually do, the chip's reset controller must provide it. RREADY is high from
-the eighth ``clk`` cycle after ``rst_n`` rises.
+usually do, the chip's reset controller must provide it. RREADY rises at
+most eight ``clk`` cycles after ``rst_n`` rises and then stays high.
 
 With ``test_mode`` high the synchronizers are bypassed and the resets come
 straight from the pins.
@@ -399,14 +399,15 @@ low, a run goes as follows:
 
 The core starts a run only on a request that it has seen low since its own
 reset, so neither reset alone starts one. A tile start waits while a run is
-busy, and software can see the run in STATUS.BIST_BUSY. With inject error
-set, every selected macro must report a fail, which shows that each
-collar's compare and fail path works. From release 1.5, which is not yet
-signed off (release 1.4's run took about 10,450 cycles), a run takes about
-15,570 ``clk``
-cycles from the Update-DR that raises the request to done (15,568 to 15,569
-in the six passes of run faults at commit fe6c0cb), so poll done from then
-on. All selected macros run side by side: a 512-word macro sees 15,360
+busy, and also while a request taken before the START waits behind the
+tile then running. Software can see both in STATUS.BIST_BUSY. With inject
+error set, every selected macro must report a fail, which shows that each
+collar's compare and fail path works. A run takes about 15,420 ``clk``
+cycles from the Update-DR that raises the request to done: 15,360 cycles of
+March C- and about 60 cycles of request synchronization, grant, hold, guards
+and drain. A run that waits behind a tile or another run starts when that
+ends. Done reaches ``MBIST_STATUS`` two or three ``tck`` cycles later, so
+poll done from then on. All selected macros run side by side: a 512-word macro sees 15,360
 accesses and a 256-word macro 7,680 in the same run. A core reset clears
 done, and the fail bits then read 0 until the next run ends.
 

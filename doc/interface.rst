@@ -47,8 +47,8 @@ AXI4 read master (``clk``)
 The master issues INCR bursts of full 128-bit beats on a single ID, so
 ARID, ARSIZE and ARBURST are not present and take their AXI4 default values
 (ID 0, 16 bytes a beat, INCR) at the interconnect. Up to four bursts are
-outstanding. RREADY is high from the eighth ``clk`` cycle after ``rst_n``
-rises.
+outstanding. RREADY rises at most eight ``clk`` cycles after ``rst_n``
+rises and then stays high.
 
 =================== === ===== =============================================
 Port                Dir Width Description
@@ -259,7 +259,8 @@ write during a tile only affects later tiles.
 Offset  Name              Access Fields
 ======= ================= ====== ==========================================
 0x00    ``ID``            RO     0x45520001
-0x04    ``CTRL``          WO     bit 0 START: write 1 to request a tile
+0x04    ``CTRL``          WO     bit 0 START: write 1 to request a tile,
+                                 reads as 0
 0x08    ``STATUS``        RO/W1C bit 0 BUSY (RO), bit 1 PENDING (RO),
                                  bit 2 DONE (W1C), bit 3 RERR (W1C),
                                  bit 4 BIST_BUSY (RO, a BIST request
@@ -280,12 +281,14 @@ Offset  Name              Access Fields
 0x80    ``PERF_BUSY``     RO     clk cycles with a tile running
 0x84    ``PERF_STALL``    RO     clk cycles in which the lanes were held by
                                  a miss or a fill write
-0x88    ``PERF_FILLS``    RO     frame rows fetched
+0x88    ``PERF_FILLS``    RO     frame rows fetched, each counted when
+                                 its fill is decided
 0x8C    ``PERF_BEATS``    RO     stream beats sent
 ======= ================= ====== ==========================================
 
 S marks a shadowed register. The counters clear when a tile is accepted and
-saturate at 0xFFFFFFFF.
+saturate at 0xFFFFFFFF. They are core registers, so ``rst_n`` clears them and
+``s_axil_aresetn`` does not.
 
 ``irq`` is high while any bit of ``STATUS & IRQ_ENABLE`` is set.
 
@@ -356,7 +359,9 @@ Reset              Effect alone                                 Minimum
                    a pending start, and keeps its contents.
 ``s_axil_aresetn`` Clears the register file, STATUS and         8
                    ``irq``. A running tile or BIST run goes on  ``s_axil_aclk``
-                   to its end, and its DONE is lost.            cycles
+                   to its end, and its DONE is lost. BUSY and   cycles
+                   BIST_BUSY follow the core and read 1 until
+                   that tile or run ends.
 ``trst_n``         Resets the TAP to Test-Logic-Reset. A BIST   1 ``tck``
                    run goes on to its end. No new request is    cycle, or
                    raised.
@@ -365,7 +370,10 @@ Reset              Effect alone                                 Minimum
 
 Within four cycles of its domain's clock after a reset input falls, every
 valid and ready output of that domain is low, and it stays low while the
-input is low. A tile ended by ``rst_n`` does not set DONE. The DONE of a
+input is low. A tile ended by ``rst_n`` does not set DONE. A tile whose
+last beat and last burst end three ``clk`` cycles or less before ``rst_n``
+falls may leave DONE clear, and so may an error beat two cycles or less
+before it leave RERR clear. The DONE of a
 tile that was running during ``s_axil_aresetn`` is never set. A tile start
 that meets ``s_axil_aresetn`` is either accepted whole or cancelled. The TAP
 reset is asynchronous, so the clear path from ``trst_n`` to ``tdo`` and
@@ -386,7 +394,9 @@ Instruction      Code   Bits  Data register
 ================ ====== ===== ==============================================
 ``IDCODE``       0b0001 32    0x1E5C0001, selected after Test-Logic-Reset
 ``MBIST_CTRL``   0b1000 12    bit 0 start, bit 1 inject error, bits 11:2
-                              macro select
+                              macro select. Captures the request in bit 0
+                              and the inject and select last taken
+                              (unknown after power-up)
 ``MBIST_STATUS`` 0b1001 12    bit 0 busy, bit 1 done, bits 11:2 fail, one a
                               macro
 ``BYPASS``       0b1111 1     Any code not listed selects BYPASS
