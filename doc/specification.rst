@@ -793,9 +793,11 @@ deviation, or if a macro's window was not seen complete, each with the
 bench's usual failure line. So a patch that changes both the sequence and
 the compares shows its deviations and its escapes in one run.
 
-A pass takes about 15,570 cycles (30 W accesses of the 512-word macros and
-about 210 cycles of request, hold, guards and drain), against 10,450 with
-two backgrounds. On one core run ``faults`` took 15.2 to 16.3 s and run
+A pass takes about 15,420 cycles from the Update-DR to done (30 W accesses
+of the 512-word macros and about 60 cycles of request synchronization,
+grant, hold, guards and drain), against about 10,300 with two backgrounds.
+The pass lengths that run ``faults`` prints run to the done seen through the
+TAP, so they include the testbench's polling. On one core run ``faults`` took 15.2 to 16.3 s and run
 ``bist`` 9.5 to 10.5 s, against 8.5 to 10.2 s and 7.5 to 10.2 s for release
 1.4's testbench and RTL on the same machine (three repetitions of each with
 the new ones, six with release 1.4's). The twelve runs simulate 2,638 us
@@ -1282,9 +1284,17 @@ holds each macro within 0.1 ns of the skew.
 The register trees are built of sg13g2_buf_8 alone, with at most 8 sinks a
 buffer, Liberty's fanout limit. With sg13g2_buf_16 allowed, the tree builder
 took it for every tree buffer, and the supply pin of one leaf carried more
-than the derated current limit in its Metal1 (route-3). A sink that the tree
-builder hangs on a net that also feeds tree buffers gets a buffer of its own
-beside it, so that its clock pin does not see the slew of a long branch.
+than the derated current limit in its Metal1 (route-3). Sinks that the tree
+builder hangs on a net that also feeds tree buffers get buffers of their own,
+one for each group of at most 8 within 60 um, so that no clock pin sees the
+slew of a long branch. A group of registers whose middle lies more than
+150 um from its tree buffer gets a buffer in that middle as well. The clock
+pins must see at most 150 ps at typical. Route-17's three pins at up to
+169 ps hung 450 to 750 um from their buffer. On route-18's placed
+database the two rules take the worst register clock pin from 97 to 60 ps
+(typical, placement estimates). Clock gates are left out of the distance
+rule, because the top gates lie far apart by design and the balancing
+rounds set their arrival.
 
 After the global route the flow repairs slew, capacitance, setup and hold
 on the global route's parasitics at both corners, with the margins of the
