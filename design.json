@@ -93,8 +93,6 @@
       "+test=resets",
       "+test=jtag",
       "+test=bist",
-      "+test=bist_order",
-      "+test=bist_restart",
       "+test=newframe",
       "+test=faults +sram_fault_passes"
     ]

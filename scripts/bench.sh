@@ -11,7 +11,7 @@ models="tb/macros/rect_sram_monitor_pkg.sv tb/macros/rect_sram_bist_monitor.sv t
   tb/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.sv $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 units=$(ls rtl/*.sv | grep -v -e rect_pkg.sv -e ellesmere_rect.sv)
 flags="--binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL"
-runs="workload resident steep edges backpressure shadow rerr resets jtag bist bist_order bist_restart newframe faults"
+runs="workload resident steep edges backpressure shadow rerr resets jtag bist newframe faults"
 status=0
 
 # Check one log for a passing last line

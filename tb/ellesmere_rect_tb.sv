@@ -2050,6 +2050,7 @@ module ellesmere_rect_tb;
     int busy_reads;
     int pending_low;
     int reads_after;
+    int tiles_before;
     bit first_done;
     longint started;
     longint first_read;
@@ -2061,6 +2062,7 @@ module ellesmere_rect_tb;
     longint limit;
     measure_lanes();
     every = 14'((1 << (status_length - 2)) - 1);
+    tiles_before = u_sink.tiles_seen;
 
     // Give each tile its own frame and DEM, so that every AR names its tile
     first = workload_tile();
@@ -2196,7 +2198,8 @@ module ellesmere_rect_tb;
 
     // Check that B ran to its end
     check(u_sink.expected.size() == 0, $sformatf("%0d expected beats never arrived", u_sink.expected.size()));
-    check(u_sink.tiles_seen == 2, $sformatf("%0d tiles seen, expected 2", u_sink.tiles_seen));
+    check(u_sink.tiles_seen - tiles_before == 2,
+          $sformatf("%0d tiles seen, expected 2", u_sink.tiles_seen - tiles_before));
     read_register(REG_STATUS, status);
     check(status[STATUS_DONE], $sformatf("DONE not set at the end of tile B, STATUS 0x%02h", status));
     check_rerr(status, 1'b0);
@@ -2398,10 +2401,14 @@ module ellesmere_rect_tb;
       "rerr": test_rerr();
       "newframe": test_newframe();
       "resets": test_resets();
-      "jtag": test_jtag();
-      "bist": test_bist();
-      "bist_order": test_bist_order();
-      "bist_restart": test_bist_restart();
+      "jtag": begin
+        test_jtag();
+        test_bist_restart();
+      end
+      "bist": begin
+        test_bist();
+        test_bist_order();
+      end
       "faults": test_faults();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
