@@ -1381,6 +1381,15 @@ existing wires the router left the trunks open (runs route-3 and route-4).
 A net that is still left open is routed again from its guides, and the
 final stage refuses a database with an open net.
 
+A last stage (``flow/limits.tcl``) reads the third round's extracted routes
+against Liberty's limits alone, with the flow's 0.75 ns set back to the
+library's 2.5074 ns. It gives the driver of every data pin within 5% of its
+slew or capacitance limit the next drive strength of its family, or a
+buffer where there is none, and routes the changed nets again. On route-18
+the third round left a line-cache macro's A_BIST_ADDR[5] at 0.611 ns against
+its limit of 0.595 ns, because the collar register that drives it also
+drives the next scan flop 194 um away.
+
 The trunks of ``clk``, ``s_axil_aclk`` and ``tck`` carry the non-default
 rule ``clock_trunk`` (0.40 um on Metal2 to Metal5) from the clock tree stage
 on. The detailed router keeps that width except at cell pins, where it

@@ -46,7 +46,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan pdn global_place scan_stitch spare_cells resize detail_place place cts global_route \
-  detail_route eco eco2 skew skew2 eco3 trunks final gds flow-report check-opens-broken \
+  detail_route eco eco2 skew skew2 eco3 limits trunks final gds flow-report check-opens-broken \
   check_floorplan check_floorplan_broken flow-clean FORCE
 
 synth: $(RESULTS)/1_synth.v
@@ -65,6 +65,7 @@ eco2: $(RESULTS)/6_4_eco2.odb
 skew: $(RESULTS)/6_5_skew1.odb
 skew2: $(RESULTS)/6_5_skew.odb
 eco3: $(RESULTS)/6_6_eco3.odb
+limits: $(RESULTS)/6_7_limits.odb
 trunks: $(RESULTS)/6_3_trunks.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
@@ -215,13 +216,22 @@ $(STAMPS)/eco3.inputs: $(RESULTS)/6_5_skew.odb FORCE
 $(RESULTS)/6_6_eco3.odb: $(STAMPS)/eco3.inputs
 	$(call repair_round,6_5_skew.odb,6_6_eco3,eco3)
 
+# Electrical limits on the last routes (limits.tcl)
+LIMITS_INPUTS := $(FLOW_SRC)/limits.tcl $(FLOW_SRC)/electrical.tcl $(FLOW_SRC)/extract.tcl $(FLOW_SRC)/parasitics.tcl \
+  $(FLOW_SRC)/reopen.tcl $(FLOW_SRC)/route_procs.tcl $(FLOW_ROOT)/scripts/check_opens.py $(COMMON)
+$(STAMPS)/limits.inputs: $(RESULTS)/6_6_eco3.odb FORCE
+	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_6_eco3.odb $(LIMITS_INPUTS)
+
+$(RESULTS)/6_7_limits.odb: $(STAMPS)/limits.inputs
+	$(call repair_round,6_6_eco3.odb,6_7_limits,limits)
+
 # Clock trunks widened where the router tapered them at pins
 # It must follow the last route, because every incremental route brings the tapers back. The repair
 # on the routed block (ECO=1, the default) fixes setup, hold and slew from extracted parasitics in
-# two rounds, skews the clocks of registers that still miss and repairs hold once more; ECO=0 takes the
-# detailed route as it is.
+# two rounds, skews the clocks of registers that still miss, repairs hold once more and mends the
+# electrical limits; ECO=0 takes the detailed route as it is.
 ECO ?= 1
-TRUNKS_INPUT := $(if $(filter 1,$(ECO)),6_6_eco3.odb,6_2_detail_route.odb)
+TRUNKS_INPUT := $(if $(filter 1,$(ECO)),6_7_limits.odb,6_2_detail_route.odb)
 export TRUNKS_INPUT
 $(STAMPS)/trunks.inputs: $(RESULTS)/$(TRUNKS_INPUT) FORCE
 	@$(STAMP) $@ "$(TRUNKS_INPUT)" $(RESULTS)/$(TRUNKS_INPUT) $(FLOW_SRC)/trunks.tcl $(FLOW_SRC)/common.tcl

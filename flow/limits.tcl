@@ -1,0 +1,122 @@
+# Electrical limits on the last routes
+# The routed rounds leave slew to repair_design, which works from Steiner estimates (electrical.tcl),
+# and the skew stage and the third round route nets again after it. On route-18 the third round's
+# result kept one pin over its Liberty limit at slow: the collar register that drives a line-cache
+# macro's A_BIST_ADDR[5] also drives the next scan flop 194 um away, and the macro pin read 0.611 ns
+# against 0.595 ns in sign-off. This stage takes the extracted routes of the third round and gives the
+# driver of every data pin within 5% of its slew or capacitance limit the next drive strength of its
+# family, or a buffer beside it where there is none, and routes the changed nets again.
+
+source $::env(FLOW_SRC)/common.tcl
+source $::env(FLOW_SRC)/route_procs.tcl
+source $::env(FLOW_SRC)/electrical.tcl
+
+set input 6_6_eco3.odb
+set prefix 6_7_limits
+open_stage_corners $results/$input 1 $results/${prefix}_before
+source $constraints/scan.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+
+# Read the parasitics again after the SDC, as eco.tcl does
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/${prefix}_before_$corner.spef
+}
+
+# Hold slew to Liberty's limits alone
+# Sign-off checks each pin against its Liberty limit, the library's default of 2.5074 ns for the
+# standard cells. The flow's own design-wide 0.75 ns is set back to that default here, because
+# mending slew against it cost setup (run electrical-1).
+set_max_transition 2.5074 [current_design]
+puts "limits: before"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
+
+# Pins, masters and places of every net, to find the nets that change
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set members {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend members "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[join [$inst getLocation] ,]@[$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $members]
+  }
+  return $pins
+}
+global_route -start_incremental
+set before [net_pins $block]
+
+# Drivers of the data pins within 5% of a limit
+set margin 0.05
+set drivers {}
+foreach kind {max_slew max_capacitance} {
+  foreach row [limit_rows $kind 200] {
+    lassign $row name limit value slack
+    if {$slack >= $margin * $limit} continue
+    if {[[named_pin $name] is_top_level_port]} {
+      puts "limits: port $name within the margin, left to its port buffer"
+      continue
+    }
+    set pin [driver_pin $name]
+    if {$pin eq ""} {
+      puts "limits: $name within the margin, on a net that a port drives"
+      continue
+    }
+    if {[sta::is_clock $pin]} continue
+    puts [format "limits: %s %s %.4f against %.4f, driven by %s" $kind $name $value $limit [get_full_name $pin]]
+    if {[get_full_name $pin] ni $drivers} { lappend drivers [get_full_name $pin] }
+  }
+}
+
+# Size each driver up, or buffer it
+set resized 0
+set buffered 0
+foreach driver $drivers {
+  set pin [named_pin $driver]
+  set cell [get_cells -of_objects $pin]
+  set master [get_name [get_lib_cells -of_objects $cell]]
+  set stronger [stronger_cell $master $dont_use_cells]
+  if {$stronger ne ""} {
+    replace_cell $cell $stronger
+    puts "limits: $driver $master -> $stronger"
+    incr resized
+  } else {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} { error "limits: no place for $driver" }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name limit_buffer_ -net_name limit_net_
+    puts "limits: $driver ($master) buffered"
+    incr buffered
+  }
+}
+puts "limits: $resized drivers resized, $buffered buffered"
+join_fences $block
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved, and route them again
+set after [net_pins $block]
+set rerouted 0
+dict for {name members} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "limits: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $reports/${prefix}_congestion.rpt
+route_incremental $block $reports/${prefix}_route_drc.rpt
+repair_routed_antennas $block $reports $prefix
+global_connect
+
+write_db $results/${prefix}_routed.odb
+puts "limits: done"
