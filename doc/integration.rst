@@ -12,9 +12,9 @@ the interface specification, and the design, floorplan and budgets in the
 design specification.
 
 Figures below name the run that made them, as recorded in the run records.
-route-16 (release 1.4) is the latest complete build and signoff-14 its
-recorded sign-off run. Figures that name an earlier run were not measured
-again on route-16.
+Route-18 (commit 3239d78) is the latest complete build and signoff-15 its
+recorded sign-off run. Figures that name an earlier run, route-16 (release
+1.4) among them, were not measured again on route-18.
 
 Pins
 ----
@@ -278,12 +278,15 @@ where W and H are the die's width and height. On this outline the VDD taps
 are at y = 733.131 um and the VSS taps at y = 896.049 um, in the block's
 coordinates.
 
-The block draws 65.4 mW at typical over the peak workload by sign-off's
-power check (signoff-14). That check weights each macro access by the
+The block draws 58.6 mW at typical over the peak workload by sign-off's
+power check (signoff-15, route-18), and 77.7 mW with every macro access
+counted (``make macro-power`` on route-18). Release 1.4 drew 65.4 mW by
+sign-off's check (signoff-14). That check weights each macro access by the
 product of the enables' duties, although A_MEN is A_REN or A_WEN, and so
 counts about half of the line cache's reads and writes. With every access
-counted the block draws 84.5 mW (``make macro-power`` on route-16, the
-method of run power-3). Size the chip's supply for that figure.
+counted release 1.4 drew 84.5 mW (``make macro-power`` on route-16, the
+method of run power-3). Size the chip's supply for the figure with every
+access counted.
 
 A tile whose every bilinear pair straddles a word reads four line-cache
 banks a sample, as every tile did in release 1.2, where the workload drew
@@ -422,9 +425,8 @@ power.
 Spare cells
 -----------
 
-From release 1.5, which is not yet signed off, the block holds groups of
-spare cells for metal-only changes. Release 1.4's layout has none. Route-17,
-release 1.5's first build, holds 39 groups,
+The block holds groups of spare cells for metal-only changes (release 1.4's
+layout has none). Route-18 holds 42 groups,
 each a scan flop, a NAND2, a NOR2, two inverters, a 2-input mux and a
 buffer of drive 1, with two tie cells that hold every input low. The
 outputs are open, the gates are dont_touch, and the flop's clock pin is
@@ -435,10 +437,7 @@ specification, Spare cells). To use a group, clear dont_touch on the cells
 that you reconnect, move their inputs from the tie nets and route the
 changed nets in a metal-only round. The flow writes
 ``reports/spare_cells.txt`` from the database at the spare stage. The
-floorplan check compares the placed database with it, and on route-17's
-final database its spare_groups item passes too (39 groups, 351 cells,
-every listed register within 113.2 um, run by hand with the final database
-as input). The table gives each group's lower left corner, its row
+floorplan check compares the placed database with it. The table gives each group's lower left corner, its row
 orientation and the registers of those units within reach.
 
 .. include:: spare_groups.rst
@@ -552,9 +551,9 @@ tool.
 Open items
 ----------
 
-The block is signed off at release 1.4 (run release-1.4), and its sign-off
-configuration lists one open item in ``signoff/pending``, the power
-estimate. It and the items open outside sign-off are below.
+The block is signed off at commit 3239d78 (route-18, signoff-15) and at
+release 1.4 (run release-1.4), and its sign-off configuration lists one
+open item in ``signoff/pending``, the power estimate. It and the items open outside sign-off are below.
 
 .. list-table::
    :header-rows: 1
@@ -571,15 +570,15 @@ estimate. It and the items open outside sign-off are below.
    * - Density and fill
      - The kit's density rules were not run, and the block has no metal
        fill. The extra decks, latch-up among them, read route-11's layout
-       once outside sign-off with no marker, and were not run on route-15
-       or route-16.
+       once outside sign-off with no marker, and were not run on route-15,
+       route-16 or route-18.
      - decks-1
    * - Memory BIST background
      - Release 1.4's checkerboard gives equal values to cells in adjacent
        rows and where two column groups meet, so it is not a physical
        checkerboard. Release 1.5 adds a physical background and clock-gates
-       the collars, and is not yet signed off.
-     - route-17
+       the collars, signed off at commit 3239d78 and not yet released.
+     - route-18
 
 Setup passes at +0.214 ns at slow and hold at +0.061 ns at fast in every
 mode (signoff-14). The flow gives 9 registers inside the block a later

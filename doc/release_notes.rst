@@ -6,7 +6,7 @@ clone with an empty build folder and judged by ``signoff run --release``.
 A release run counts no row of ``signoff/pending``, so every open item
 fails it, and the release is signed off only when the run gives SIGNOFF
 PASS. Releases 1.4 and 1.2 are signed off, and release 1.5 is in
-progress. The README (Current release)
+progress, its design signed off at commit 3239d78. The README (Current release)
 says what main holds after the latest release, and each release's run
 record (for example the Release 1.3 run record) gives its stage times,
 verdicts and figures in full.
@@ -14,8 +14,8 @@ verdicts and figures in full.
 Release 1.5
 -----------
 
-Release 1.5 is not yet built to a passing sign-off. Main holds its design,
-testbench and flow. It clock-gates the memory BIST collars,
+Release 1.5 has no release run yet. Main holds its design, testbench and
+flow, signed off at commit 3239d78. It clock-gates the memory BIST collars,
 adds a physical background to the BIST, reports the fail bits of every
 planted defect beside the port monitor, adds spare cells for metal-only
 changes and stitches the scan chains again in clock-tree order, which
@@ -63,22 +63,34 @@ Build and sign-off
 
 The first build, route-17, ran in a fresh clone with an empty build
 folder and came forward twice for the useful-skew stage before ``make
-signoff`` at commit cd86733. Its goals all pass: power 58.16 mW, cell area
-1,037,784 um2, setup +0.213 ns and hold +0.063 ns, with the collars at
-0.130 mW and 558 hold buffers against 1,872. Sign-off failed on
+signoff`` at commit cd86733. Its goals all passed, and sign-off failed on
 equivalence, the RTL comparison and gate simulation, because the scan
 re-stitch at the tree stage moved the input of a buffer that also fed the
 register file's write logic at two chain tails, and on the clock pin slew
-at the typical corner (168.87 ps against 150 ps at three pins of one
-branch net). The re-stitch is mended and now checks that no input off the
-scan paths changes source (commit 721eecb). The clock pin slew is open. The
-run record is route-17.
+at the typical corner (168.87 ps against 150 ps at three pins). The
+re-stitch is mended and now checks that no input off the scan paths changes
+source (commit 721eecb).
+
+Three faults of the BIST start were then mended in the RTL (commit
+252c120). A BIST request that waited behind a tile was passed by every
+tile start written after it, and a start raised while a run was busy was
+dropped while MBIST_STATUS reported the earlier run's done and fail bits.
+Runs bist and jtag now check both and fail on the RTL before the mend. The
+SDC's reason for the tck/clk exception names the qualified buses. The tree
+stage now lifts sinks in groups by place and buffers far groups of
+registers, which mends the clock pin slew (56.4 ps at typical on
+route-18), and a last routed stage mends drivers within 5% of Liberty's
+slew and load limits.
+
+The second build, route-18, ran in a fresh clone of commit e236834 with an
+empty build folder, came forward to 3239d78 for the last routed stage, and
+gives SIGNOFF PASS in the recorded run signoff-15 (run route-18).
 
 Verdict
 ~~~~~~~
 
-Release 1.5 is not signed off and has no release run yet. Release 1.4
-stays the signed-off release.
+Main at commit 3239d78 is signed off (signoff-15, SIGNOFF PASS). Release
+1.5 has no release run yet, so release 1.4 stays the latest release.
 
 Known open items
 ~~~~~~~~~~~~~~~~
@@ -87,13 +99,10 @@ Known open items
   duties (the own:macro_power row).
 * The height-stage capture registers lie up to about 260 um from their
   pins, because bounds under the pins made the global placer diverge.
-* The kit's extra DRC decks and density rules were not run on route-17,
+* The kit's extra DRC decks and density rules were not run on route-18,
   and the block has no metal fill.
-* Clock pin slew at the typical corner: route-17's tree put three
-  pair-select registers and an output packer register on one branch net
-  about 750 um long (run route-17).
-* Mutant survivors 11, 14, 16 and 22 of the draw over all modules and 91
-  and 95 of the control draw (release record).
+* Mutant survivors 12, 16 and 22 of the draw over all modules and 95 of
+  the control draw (run route-18).
 * Bench time is over the 40 s that sign-off asks of a bench, which it notes.
 * The other causes of hold buffers (register file to tile control, input
   ports, macro inputs) are traced but not changed (run hold-1).

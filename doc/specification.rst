@@ -1187,9 +1187,9 @@ The count follows from the area budget. Spare cells and their ties may take
 at most 6,000 um2, which is 46 groups of 128.82 um2. On release 1.4's
 globally placed netlist (route-16) the cover of the 2,612 registers took 52
 groups (6,699 um2) at a reach of 100 um, 47 at 110 um and 43 (5,539 um2) at
-112 um, so the reach is 112 um. On release 1.5's netlist (route-17) the
-stage covers 2,614 registers with 39 groups, 351 cells and 5,024 um2, the
-farthest register 111.5 um from its group. Legalization moves the
+112 um, so the reach is 112 um. On route-18's netlist the stage covers
+2,615 registers with 42 groups, 378 cells and 5,410.5 um2, the farthest
+register 112.0 um from its group (route-17: 39 groups, 5,024 um2). Legalization moves the
 registers by a few um, and the floorplan check allows 10% beyond the reach
 (123.2 um) on the placed database.
 

@@ -547,6 +547,16 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - 0, then 0 router violations
      - 1.038 cells
      - 63,602 placed
+   * - route-18
+     - 3239d78
+     - GDS from a clean clone of e236834, the last routed stage again at
+       3239d78; recorded sign-off signoff-15 SIGNOFF PASS, own checks pass
+     - +0.215 (sign-off)
+     - 0
+     - +0.061 (sign-off, fast)
+     - 0, then 0 router violations
+     - 1.041 cells
+     - 63,679 placed
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``model-1.rst``, ``route-1.rst``, ``bench-2.rst``, ``logic-1.rst``,
@@ -558,12 +568,12 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``power-1.rst``, ``timing-1.rst``, ``route-14.rst`` (with its trials of a
 third repair round), ``power-2.rst``, ``power-3.rst``, ``route-15.rst``, ``release-1.3.rst``
 (with signoff-13), ``electrical-1.rst``, ``mutants-5.rst`` and
-``release-1.4.rst`` (with route-16 and signoff-14), ``hold-1.rst`` and
-``route-17.rst``.
+``release-1.4.rst`` (with route-16 and signoff-14), ``hold-1.rst``,
+``route-17.rst`` and ``route-18.rst`` (with signoff-15).
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is
 written by ``signoff run signoff/ellesmere_rect.toml --record`` (run
 signoff-10, on route-10, and again with the same values by signoff-11, on
 route-12, and by signoff-12, on route-13), then by signoff-13 on route-15
-with release 1.3's figures and by signoff-14 on route-16 with release 1.4's,
-and is not edited by hand.
+with release 1.3's figures, by signoff-14 on route-16 with release 1.4's and
+by signoff-15 on route-18, and is not edited by hand.
