@@ -99,6 +99,9 @@ bad input, hand-off views and checks,
 clock-skew table, at 3239d78
 ``make macro-power`` at 3239d78                 77.745 mW, IR 0.32%, supply EM pass
 CI (``.ci/run``, empty HOME) at 3239d78         pass, 1,153 s
+``signoff run`` at f6737a0 (record compared)    SIGNOFF PASS: 31 passed (record
+                                                18 of 18), 1,995 s
+CI at f6737a0                                   pass, 1,217 s
 =============================================== ==================================
 
 The sign-off steps of ``make signoff`` were run by hand, the sign-off run
