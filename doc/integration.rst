@@ -164,8 +164,8 @@ Reset               Domain          Minimum              Effect alone
                                                          goes on, and its DONE is
                                                          lost.
 ``trst_n``          ``tck``         1 ``tck`` cycle, or  Resets the TAP. A BIST run
-                                    asynchronous         goes on, and no new run
-                                                         starts.
+                                    asynchronous         goes on, and no new
+                                                         request is raised.
 =================== =============== ==================== ==========================
 
 ``rst_n`` is also the ARESETn of the interconnect's port for ``m_axi_`` and
