@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/em.mk
 include flow/netlist_checks.mk
 include flow/handoff.mk
+include flow/antenna.mk
 include tests/lockstep.mk
 
 # Testbench on the RTL, with mutants
@@ -36,10 +37,10 @@ signoff: $(RESULTS)/6_final.gds
 clock-skew:
 	scripts/clock_skew.sh build/signoff/ellesmere_rect build/clock_skew
 
-own-checks: supply-em clock-trunks scan-shift four-state
+own-checks: supply-em clock-trunks scan-shift four-state antenna-gds
 
 own-checks-broken: supply-em-broken clock-trunks-broken scan-shift-broken four-state-broken scan-shift-cases \
-  macro-power-broken
+  macro-power-broken antenna-gds-cases
 
 # Own checks that need no routed block: bad inputs, and the placed netlist's chains and resets
 placed-checks:
