@@ -26,7 +26,10 @@ deck_dir=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.tech/klayout/tech/drc/
 
 [ -f "$gds" ] || { echo "antenna-gds: FAIL no GDS $gds"; exit 1; }
 [ -f "$deck_dir/antenna.drc" ] || { echo "antenna-gds: FAIL no deck $deck_dir/antenna.drc"; exit 1; }
+# The deck reads a relative report path from the GDS's folder, so both paths are made absolute
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 rm -f "$out/antenna.lyrdb" "$out/strict.drc"
 
 # The stricter copy of the deck
@@ -50,6 +53,12 @@ klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="
   echo "antenna-gds: FAIL the deck did not run (klayout exit $?)"
   exit 1
 }
+# KLayout exits 0 when the deck fails to write its report, so its log is read as well
+if grep -q "ERROR" "$out/klayout.log"; then
+  grep "ERROR" "$out/klayout.log" | head -5
+  echo "antenna-gds: FAIL the deck reported an error"
+  exit 1
+fi
 echo "antenna-gds: deck took $(( $(date +%s) - start )) s"
 
 python3 "$here/antenna_report.py" "$out/antenna.lyrdb" "$out/antenna.txt"
