@@ -12,6 +12,8 @@ check_placement -verbose
 
 # Antennas and routing checks after the router
 check_antennas -report_file $reports/6_final_antenna.rpt
+source $::env(FLOW_SRC)/macro_diodes.tcl
+check_macro_diodes [ord::get_db_block] $reports/6_final_macro_diodes.rpt
 
 # Write the views before extraction, which drops the router's patches
 write_db $results/6_final.odb

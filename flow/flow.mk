@@ -147,7 +147,7 @@ $(RESULTS)/5_cts.odb: $(STAMPS)/cts.inputs
 
 # Global routing, repair and antennas
 $(STAMPS)/global_route.inputs: $(RESULTS)/5_cts.odb FORCE
-	@$(STAMP) $@ "" $(RESULTS)/5_cts.odb $(FLOW_SRC)/global_route.tcl $(COMMON)
+	@$(STAMP) $@ "" $(RESULTS)/5_cts.odb $(FLOW_SRC)/global_route.tcl $(FLOW_SRC)/macro_diodes.tcl $(COMMON)
 
 $(RESULTS)/6_1_global_route.odb: $(STAMPS)/global_route.inputs
 	$(call run_stage,global_route)
@@ -244,7 +244,7 @@ $(RESULTS)/6_3_trunks.odb: $(STAMPS)/trunks.inputs
 FINAL_INPUT := 6_3_trunks.odb
 export FINAL_INPUT
 $(STAMPS)/final.inputs: $(RESULTS)/$(FINAL_INPUT) FORCE
-	@$(STAMP) $@ "$(FINAL_INPUT)" $(RESULTS)/$(FINAL_INPUT) $(FLOW_SRC)/final.tcl $(FLOW_SRC)/parasitics.tcl \
+	@$(STAMP) $@ "$(FINAL_INPUT)" $(RESULTS)/$(FINAL_INPUT) $(FLOW_SRC)/final.tcl $(FLOW_SRC)/macro_diodes.tcl $(FLOW_SRC)/parasitics.tcl \
 	  $(FLOW_ROOT)/scripts/check_opens.py $(COMMON)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.inputs

@@ -11,6 +11,16 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Antenna diodes at the memories' pins, legalised before the route (see macro_diodes.tcl)
+source $::env(FLOW_SRC)/macro_diodes.tcl
+place_macro_diodes $block
+global_connect
+detailed_placement
+check_placement -verbose
+if {[check_macro_diodes $block $reports/6_1_macro_diodes.rpt] > 0} {
+  error "global_route: macro pins or gates without a diode within reach, see 6_1_macro_diodes.rpt"
+}
+
 # Routing layers and capacity
 # Signals may use TopMetal1 between its straps; clocks stay on Metal2 to Metal5, where their
 # trunk rule is defined. TopMetal2 belongs to the chip grid.
