@@ -5,7 +5,8 @@
 # macro's A_BIST_ADDR[5] also drives the next scan flop 194 um away, and the macro pin read 0.611 ns
 # against 0.595 ns in sign-off. This stage takes the extracted routes of the third round and gives the
 # driver of every data pin within 5% of its slew or capacitance limit the next drive strength of its
-# family, or a buffer beside it where there is none, and routes the changed nets again.
+# family, or a buffer beside it where there is none, gives a new antenna diode to every macro pin and
+# driven gate that the routed rounds parted from its own, and routes the changed nets again.
 
 source $::env(FLOW_SRC)/common.tcl
 source $::env(FLOW_SRC)/route_procs.tcl
@@ -96,8 +97,13 @@ foreach driver $drivers {
   }
 }
 puts "limits: $resized drivers resized, $buffered buffered"
+
+# Diodes for the macro pins and gates that the routed rounds parted from theirs (diode_mend.tcl)
+source $::env(FLOW_SRC)/diode_mend.tcl
+mend_macro_diodes $block
 join_fences $block
 detailed_placement
+unlock_macro_diodes $block
 check_placement -verbose
 
 # Take the wires off every net whose pins changed or moved, and route them again
@@ -117,6 +123,18 @@ global_route -end_incremental -congestion_report_file $reports/${prefix}_congest
 route_incremental $block $reports/${prefix}_route_drc.rpt
 repair_routed_antennas $block $reports $prefix
 global_connect
+# A new diode that the legaliser put beyond the reach, where the cells near a macro edge leave no
+# site closer, is reported and left; a pin or gate with no diode on its net fails the stage.
+set far [check_macro_diodes $block $reports/${prefix}_macro_diodes.rpt]
+set handle [open $reports/${prefix}_macro_diodes.rpt]
+set none [llength [lsearch -all [split [read $handle] "\n"] "*no diode on the net*"]]
+close $handle
+if {$none > 0} {
+  error "limits: $none macro pins or gates without a diode on their net, see ${prefix}_macro_diodes.rpt"
+}
+if {$far > 0} {
+  puts "limits: $far macro pins or gates with their nearest diode beyond the reach, see ${prefix}_macro_diodes.rpt"
+}
 
 write_db $results/${prefix}_routed.odb
 puts "limits: done"

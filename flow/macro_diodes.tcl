@@ -5,9 +5,10 @@
 # higher metal joins it. In the GDS, with the macros' own metal and gates, a net into a macro
 # input can so break the technology's cumulative ratio of 200 while check_antennas passes, and a
 # gate driven by a macro output can see the lower metals before the macro's driver joins them.
-# So every macro input pin gets an sg13g2_antennanp of its own just outside the macro edge that
-# holds the pin, and every standard-cell input driven by a macro output gets one beside its
-# cell, before global routing, so that the router joins each diode to the pin on the lowest metal.
+# So every macro input pin gets an sg13g2_antennanp of its own in the rows just outside the macro
+# edge that holds the pin, and every standard-cell input driven by a macro output gets one beside
+# its cell, before global routing, so that the router joins each diode to the pin on the lowest
+# metal.
 
 set macro_diode_master sg13g2_antennanp
 # Distance from a diode's centre to its pin's centre (macro pin) or cell's centre (driven gate)
@@ -69,7 +70,30 @@ proc macro_diode_outside {inst x y} {
   return [lrange $nearest 1 2]
 }
 
-# Creates the diodes at their targets; detailed_placement legalises them afterwards
+# Row levels beside a macro's bottom or top edge, nearest first, as lists of row segments
+proc macro_diode_levels {block inst side count} {
+  set box [$inst getBBox]
+  set levels {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {$side eq "bottom" && [$rbox yMax] > [$box yMin]} continue
+    if {$side eq "top" && [$rbox yMin] < [$box yMax]} continue
+    dict lappend levels [$rbox yMin] $row
+  }
+  set order [lsort -integer -decreasing [dict keys $levels]]
+  if {$side eq "top"} { set order [lsort -integer -increasing [dict keys $levels]] }
+  set result {}
+  foreach y [lrange $order 0 [expr {$count - 1}]] {
+    lappend result [dict get $levels $y]
+  }
+  return $result
+}
+
+# Creates the diodes. A macro input's diode takes a site in one of the four rows nearest the
+# macro edge that holds the pin, within 2.9 um of the pin's x, on the first row with room, and is
+# fixed there for the rest of the flow, so that the legalisers move the other cells instead and the
+# router joins the diode to the pin on the lowest metals. A pin with no such site, and a driven
+# cell's diode, go to their targets and are legalised. detailed_placement follows in the caller.
 proc place_macro_diodes {block} {
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::macro_diode_master]
@@ -78,22 +102,66 @@ proc place_macro_diodes {block} {
   set height [$master getHeight]
   set count 0
   set inputs 0
+  set fixed 0
   set gates 0
-  foreach target [macro_diode_targets $block] {
+  # Input targets of each macro in the order of their x, so that neighbours fill a row in turn
+  set targets [macro_diode_targets $block]
+  set inputs_by_x [lsort -real -index 3 [lsearch -all -inline -index 0 $targets input]]
+  set occupied {}
+  foreach target [concat $inputs_by_x [lsearch -all -inline -index 0 $targets gate]] {
     lassign $target kind net iterm x y
-    if {$kind eq "input"} {
-      lassign [macro_diode_outside [$iterm getInst] $x $y] x y
-      incr inputs
-    } else {
-      incr gates
-    }
     set inst [odb::dbInst_create $block $master "macro_diode_$count"]
-    $inst setLocation [expr {round($x * $dbu - $width / 2.0)}] [expr {round($y * $dbu - $height / 2.0)}]
-    $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
     incr count
+    if {$kind eq "gate"} {
+      $inst setLocation [expr {round($x * $dbu - $width / 2.0)}] [expr {round($y * $dbu - $height / 2.0)}]
+      $inst setPlacementStatus PLACED
+      incr gates
+      continue
+    }
+    incr inputs
+    set macro [$iterm getInst]
+    set mbox [$macro getBBox]
+    set side [expr {$y * $dbu - [$mbox yMin] < [$mbox yMax] - $y * $dbu ? "bottom" : "top"}]
+    set slot ""
+    foreach level [macro_diode_levels $block $macro $side 4] {
+      foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+        foreach row $level {
+          set rbox [$row getBBox]
+          set site [[$row getSite] getWidth]
+          set origin [lindex [$row getOrigin] 0]
+          set left [expr {$origin + round(($x * $dbu - $width / 2.0 - $origin) / double($site)) * $site + $shift * $site}]
+          if {$left < [$rbox xMin] || $left + $width > [$rbox xMax]} continue
+          set key [$rbox yMin]
+          set clear 1
+          set spans {}
+          if {[dict exists $occupied $key]} { set spans [dict get $occupied $key] }
+          foreach span $spans {
+            if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} { set clear 0; break }
+          }
+          if {!$clear} continue
+          set slot [list $left [$rbox yMin] [$row getOrient]]
+          dict lappend occupied $key [list $left [expr {$left + $width}]]
+          break
+        }
+        if {$slot ne ""} break
+      }
+      if {$slot ne ""} break
+    }
+    if {$slot eq ""} {
+      lassign [macro_diode_outside $macro $x $y] x y
+      $inst setLocation [expr {round($x * $dbu - $width / 2.0)}] [expr {round($y * $dbu - $height / 2.0)}]
+      $inst setPlacementStatus PLACED
+      continue
+    }
+    lassign $slot left bottom orient
+    $inst setOrient $orient
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus FIRM
+    incr fixed
   }
-  puts "macro_diodes: $count diodes placed, $inputs at macro inputs and $gates at gates driven by macro outputs"
+  puts "macro_diodes: $count diodes placed, $inputs at macro inputs ($fixed fixed in the rows beside\
+ their pins) and $gates at gates driven by macro outputs"
   return $count
 }
 
