@@ -46,7 +46,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan pdn global_place scan_stitch spare_cells resize detail_place place cts global_route \
-  detail_route eco eco2 skew skew2 eco3 limits trunks final gds flow-report check-opens-broken \
+  detail_route eco eco2 skew skew2 eco3 limits limits2 trunks final gds flow-report check-opens-broken \
   check_floorplan check_floorplan_broken flow-clean FORCE
 
 synth: $(RESULTS)/1_synth.v
@@ -66,6 +66,7 @@ skew: $(RESULTS)/6_5_skew1.odb
 skew2: $(RESULTS)/6_5_skew.odb
 eco3: $(RESULTS)/6_6_eco3.odb
 limits: $(RESULTS)/6_7_limits.odb
+limits2: $(RESULTS)/6_8_limits2.odb
 trunks: $(RESULTS)/6_3_trunks.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
@@ -169,9 +170,10 @@ $(STAMPS)/eco.inputs: $(RESULTS)/6_2_detail_route.odb FORCE
 
 # One round: extract the input, repair and route (stage $(3)), list the open nets and route them
 # again (reopen.tcl, logged as $(3)_reopen); the round's files are named after $(2)
+# $(4) gives the stage's environment and $(5) its script where that is not $(3).tcl
 define repair_round
 	$(call run_stage,extract,EXTRACT_ODB=$(1) EXTRACT_SPEF=$(2)_before.spef)
-	$(call run_stage,$(3))
+	$(call run_stage,$(or $(5),$(3)),$(4),$(3))
 	-$(CHECK_OPENS) $(RESULTS)/$(2)_routed.odb $(FLOW_DIR)/reports/$(2)_opens.txt > $(LOGS)/$(3)_opens.log 2>&1
 	@tail -5 $(LOGS)/$(3)_opens.log
 	@test -s $(FLOW_DIR)/reports/$(2)_opens.txt || { echo "flow: the open check wrote no list"; exit 1; }
@@ -226,13 +228,21 @@ $(STAMPS)/limits.inputs: $(RESULTS)/6_6_eco3.odb FORCE
 $(RESULTS)/6_7_limits.odb: $(STAMPS)/limits.inputs
 	$(call repair_round,6_6_eco3.odb,6_7_limits,limits)
 
+# The same stage again on its own routes: the diodes that it gives back to macro pins after its
+# sizing load their nets (route-20 left four A_BIST_DIN pins at 0.635 ns against 0.5952 ns)
+$(STAMPS)/limits2.inputs: $(RESULTS)/6_7_limits.odb FORCE
+	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_7_limits.odb $(LIMITS_INPUTS)
+
+$(RESULTS)/6_8_limits2.odb: $(STAMPS)/limits2.inputs
+	$(call repair_round,6_7_limits.odb,6_8_limits2,limits2,LIMITS_INPUT=6_7_limits.odb LIMITS_PREFIX=6_8_limits2,limits)
+
 # Clock trunks widened where the router tapered them at pins
 # It must follow the last route, because every incremental route brings the tapers back. The repair
 # on the routed block (ECO=1, the default) fixes setup, hold and slew from extracted parasitics in
 # two rounds, skews the clocks of registers that still miss, repairs hold once more and mends the
 # electrical limits; ECO=0 takes the detailed route as it is.
 ECO ?= 1
-TRUNKS_INPUT := $(if $(filter 1,$(ECO)),6_7_limits.odb,6_2_detail_route.odb)
+TRUNKS_INPUT := $(if $(filter 1,$(ECO)),6_8_limits2.odb,6_2_detail_route.odb)
 export TRUNKS_INPUT
 $(STAMPS)/trunks.inputs: $(RESULTS)/$(TRUNKS_INPUT) FORCE
 	@$(STAMP) $@ "$(TRUNKS_INPUT)" $(RESULTS)/$(TRUNKS_INPUT) $(FLOW_SRC)/trunks.tcl $(FLOW_SRC)/common.tcl

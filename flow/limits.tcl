@@ -12,8 +12,12 @@ source $::env(FLOW_SRC)/common.tcl
 source $::env(FLOW_SRC)/route_procs.tcl
 source $::env(FLOW_SRC)/electrical.tcl
 
+# The stage runs twice (flow.mk): on the third round's routes, and again on its own routes, whose
+# diode mending adds loads after its sizing
 set input 6_6_eco3.odb
 set prefix 6_7_limits
+if {[info exists ::env(LIMITS_INPUT)]} { set input $::env(LIMITS_INPUT) }
+if {[info exists ::env(LIMITS_PREFIX)]} { set prefix $::env(LIMITS_PREFIX) }
 open_stage_corners $results/$input 1 $results/${prefix}_before
 source $constraints/scan.sdc
 set block [ord::get_db_block]
