@@ -12,9 +12,10 @@ the interface specification, and the design, floorplan and budgets in the
 design specification.
 
 Figures below name the run that made them, as recorded in the run records.
-Route-18 (commit 3239d78) is the latest complete build and signoff-15 its
-recorded sign-off run. Figures that name an earlier run, route-16 (release
-1.4) among them, were not measured again on route-18.
+Route-21 (commit 2da4594) is the latest complete build and signoff-16 its
+recorded sign-off run, which fails the cell-area goal alone. Figures that
+name an earlier run, route-18 and route-16 (release 1.4) among them, were
+not measured again on route-21.
 
 Pins
 ----
@@ -551,9 +552,11 @@ tool.
 Open items
 ----------
 
-The block is signed off at commit 3239d78 (route-18, signoff-15) and at
-release 1.4 (run release-1.4), and its sign-off configuration lists one
-open item in ``signoff/pending``, the power estimate. It and the items open outside sign-off are below.
+Route-21 puts an antenna diode beside every macro input pin and every cell
+that a macro output drives, and its GDS passes the project's strict antenna
+check; its sign-off fails the cell-area goal (1,063,130 um2 against
+1,054,000 um2). Route-18 (signoff-15) and release 1.4 were built without
+those diodes. The sign-off configuration lists one open item in ``signoff/pending``, the power estimate. It and the items open outside sign-off are below.
 
 .. list-table::
    :header-rows: 1

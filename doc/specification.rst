@@ -1296,6 +1296,38 @@ database the two rules take the worst register clock pin from 97 to 60 ps
 rule, because the top gates lie far apart by design and the balancing
 rounds set their arrival.
 
+Before the global route every macro input pin gets an sg13g2_antennanp of
+its own, and so does every standard cell that a macro output drives
+(``flow/macro_diodes.tcl``). The memories' LEF gives an input pin its gate
+area but not the metal inside the macro, which takes up to 41% of the
+technology's cumulative ratio of 200, and the router's antenna check counts
+a driver's diffusion on every layer, also where only a higher metal joins
+it. A macro pin's diode takes a site in one of the four rows nearest the
+macro edge that holds the pin, within 2.9 um of the pin's x, on the first
+row with room, and stays fixed there for the rest of the flow, so that the
+legalisers move the other cells instead and the router joins the diode to
+the pin's Metal2 on the lowest metals. A driven cell's diode is put on the
+cell and legalised. The stage fails if any pin or gate has no diode on its
+net within 50 um. On route-20, whose stages up to the first limits stage
+route-21 shares, it placed 3,764 diodes (2,644 at macro inputs, every one in
+such a site, and 1,120 at driven cells, 20,488 um2), the furthest 29.8 um
+from its pin or gate. The diodes raise the cell area above its goal (see
+the README's goals).
+
+The routed repair rounds buffer some macro nets, and a buffer takes a net's
+pins to a new net and can leave their diodes on the old one: after
+route-20's rounds 103 pins and gates had no diode within 50 um. The limits
+stage (``flow/limits.tcl``, with ``flow/diode_mend.tcl``) therefore gives
+each such pin or gate a diode within the reach that serves no pin of its own
+net, and a new diode where there is none; the diodes already placed are
+locked while the new ones are legalised. It fails if a pin or gate is left
+with no diode on its net, and reports one whose nearest diode the legaliser
+put beyond the reach (``reports/6_7_limits_macro_diodes.rpt``); the final
+stage reports the same check again (``reports/6_final_macro_diodes.rpt``).
+The own check ``make antenna-gds`` then runs the kit's antenna deck on the
+final GDS in a run-time copy that counts a diffusion only from the metal
+that joins it, with the macros' own metal and gates.
+
 After the global route the flow repairs slew, capacitance, setup and hold
 on the global route's parasitics at both corners, with the margins of the
 routed rounds below, and the router replaces the guides of the changed
@@ -1385,7 +1417,12 @@ A last stage (``flow/limits.tcl``) reads the third round's extracted routes
 against Liberty's limits alone, with the flow's 0.75 ns set back to the
 library's 2.5074 ns. It gives the driver of every data pin within 5% of its
 slew or capacitance limit the next drive strength of its family, or a
-buffer where there is none, and routes the changed nets again. On route-18
+buffer where there is none, mends the macro pins' antenna diodes (above),
+and routes the changed nets again. It runs twice, the second time on its own
+routes (``6_8_limits2``), because the diodes that it gives back load nets
+whose drivers it has already sized: on route-20, with one run, four
+A_BIST_DIN pins of a line-cache macro read 0.635 ns against 0.5952 ns in
+sign-off. On route-18
 the third round left a line-cache macro's A_BIST_ADDR[5] at 0.611 ns against
 its limit of 0.595 ns, because the collar register that drives it also
 drives the next scan flop 194 um away.

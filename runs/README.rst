@@ -557,6 +557,36 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - 0, then 0 router violations
      - 1.041 cells
      - 63,679 placed
+   * - route-19
+     - ce6b11a
+     - GDS with macro-pin diodes legalised freely; GDS antenna check fails
+       one macro net (260.7), passes after the limits stage's diode mending
+     - not signed off
+     - n/a
+     - n/a
+     - 0
+     - not measured
+     - n/a
+   * - route-20
+     - bc43bcd
+     - GDS with macro-pin diodes fixed beside their pins; GDS antenna check
+       passes; sign-off stopped, electrical and goals failed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1.063 cells
+     - n/a
+   * - route-21
+     - 2da4594
+     - route-20 with the limits stage twice; recorded sign-off signoff-16
+       SIGNOFF FAIL on goals (cell area) alone; GDS antenna check passes
+     - +0.208 (sign-off)
+     - 0
+     - +0.058 (sign-off, typ)
+     - 0, then 0 router violations
+     - 1.063 cells
+     - 67,614 placed
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``model-1.rst``, ``route-1.rst``, ``bench-2.rst``, ``logic-1.rst``,
@@ -576,4 +606,5 @@ written by ``signoff run signoff/ellesmere_rect.toml --record`` (run
 signoff-10, on route-10, and again with the same values by signoff-11, on
 route-12, and by signoff-12, on route-13), then by signoff-13 on route-15
 with release 1.3's figures, by signoff-14 on route-16 with release 1.4's and
-by signoff-15 on route-18, and is not edited by hand.
+by signoff-15 on route-18 and by signoff-16 on route-21, and is not edited
+by hand.
