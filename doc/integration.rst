@@ -556,7 +556,9 @@ Route-21 puts an antenna diode beside every macro input pin and every cell
 that a macro output drives, and its GDS passes the project's strict antenna
 check; its sign-off fails the cell-area goal (1,063,130 um2 against
 1,054,000 um2). Route-18 (signoff-15) and release 1.4 were built without
-those diodes. The sign-off configuration lists one open item in ``signoff/pending``, the power estimate. It and the items open outside sign-off are below.
+those diodes. The sign-off configuration lists one open item in
+``signoff/pending``, the power estimate. It and the items open outside
+sign-off are below.
 
 .. list-table::
    :header-rows: 1
