@@ -534,11 +534,10 @@ repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100
 
 # Recover area
 # The repair after placement sizes its wire and slew buffers on Steiner estimates before the tree,
-# and route-21 kept 927 of them as sg13g2_buf_8. The power recovery takes cells off their larger
+# so many stay larger than the tree's timing needs. The power recovery takes cells off their larger
 # sizes where the paths through them keep their slack; slew, load and setup are then repaired again.
 # The delay cells are kept out of it, because it takes them for buffers and they are larger than
-# the buffers that they would replace. On route-21's tree database this took 9,650 um2 off, hold
-# repair included, and left setup at the tree's margin.
+# the buffers that they would replace.
 set recovery_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $recovery_dont_use
 repair_timing -recover_power 100

@@ -36,22 +36,6 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Pins, masters and places of every net, to find the nets that repair touches
-# A resized cell keeps its name and place but not its pin shapes, so its nets are routed again.
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    set special [$net isSpecial]
-    if {$special} continue
-    set members {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend members "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[join [$inst getLocation] ,]@[$inst getOrient]"
-    }
-    dict set pins [$net getName] [lsort $members]
-  }
-  return $pins
-}
 set before [net_pins $block]
 
 # Repair slew, capacitance and fanout, then setup and hold

@@ -46,7 +46,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan pdn global_place scan_stitch spare_cells resize detail_place place cts global_route \
-  detail_route eco eco2 skew skew2 eco3 limits limits2 trunks final gds flow-report check-opens-broken \
+  detail_route eco eco2 skew skew2 eco3 limits limits2 trunks antenna final gds flow-report check-opens-broken \
   check_floorplan check_floorplan_broken flow-clean FORCE
 
 synth: $(RESULTS)/1_synth.v
@@ -68,6 +68,7 @@ eco3: $(RESULTS)/6_6_eco3.odb
 limits: $(RESULTS)/6_7_limits.odb
 limits2: $(RESULTS)/6_8_limits2.odb
 trunks: $(RESULTS)/6_3_trunks.odb
+antenna: $(RESULTS)/6_9_antenna.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 place flow-report: $(FLOW_DIR)/reports/4_place_timing.txt
@@ -229,7 +230,7 @@ $(RESULTS)/6_7_limits.odb: $(STAMPS)/limits.inputs
 	$(call repair_round,6_6_eco3.odb,6_7_limits,limits)
 
 # The same stage again on its own routes: the diodes that it gives back to macro pins after its
-# sizing load their nets (route-20 left four A_BIST_DIN pins at 0.635 ns against 0.5952 ns)
+# sizing load their nets, which can take a macro pin over its slew limit
 $(STAMPS)/limits2.inputs: $(RESULTS)/6_7_limits.odb FORCE
 	@$(STAMP) $@ "$(ROUTE_PASSES)" $(RESULTS)/6_7_limits.odb $(LIMITS_INPUTS)
 
@@ -250,9 +251,29 @@ $(STAMPS)/trunks.inputs: $(RESULTS)/$(TRUNKS_INPUT) FORCE
 $(RESULTS)/6_3_trunks.odb: $(STAMPS)/trunks.inputs
 	$(call run_stage,trunks)
 
+# The GDS antenna check on the routed block, and diodes at the gates that it marks (antenna.sh)
+# The router's check counts a driver's diffusion on every layer once any metal joins it, and the
+# kit's rule counts it only from the metal that joins it, so the router can pass a gate that the
+# rule marks; this stage runs the project's GDS antenna check on the layout that it builds.
+ANTENNA_STAGE_INPUTS := $(FLOW_SRC)/antenna.sh $(FLOW_SRC)/antenna_mend.tcl $(FLOW_SRC)/write_def.tcl \
+  $(FLOW_SRC)/stream.sh $(FLOW_SRC)/trunks.tcl $(FLOW_SRC)/reopen.tcl $(FLOW_SRC)/route_procs.tcl \
+  $(FLOW_SRC)/diode_mend.tcl $(FLOW_SRC)/macro_diodes.tcl $(FLOW_ROOT)/scripts/antenna_gds.sh \
+  $(FLOW_ROOT)/scripts/antenna_report.py $(FLOW_ROOT)/scripts/check_opens.py $(COMMON)
+$(STAMPS)/antenna.inputs: $(RESULTS)/6_3_trunks.odb FORCE
+	@$(STAMP) $@ "$(THREADS) $(ROUTE_PASSES)" $(RESULTS)/6_3_trunks.odb $(ANTENNA_STAGE_INPUTS)
+
+$(RESULTS)/6_9_antenna.odb: $(STAMPS)/antenna.inputs
+	@mkdir -p $(LOGS)
+	@echo "flow: antenna"
+	@start=$$(date +%s); \
+	$(FLOW_SRC)/antenna.sh $(RESULTS)/6_3_trunks.odb $@ > $(LOGS)/antenna.log 2>&1; status=$$?; \
+	grep -E "^(antenna|antenna_mend|FAIL)" $(LOGS)/antenna.log; \
+	echo "flow: antenna took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	if [ $$status -ne 0 ]; then tail -20 $(LOGS)/antenna.log; exit 1; fi
+
 # Fill, final database, netlist and parasitics
 # The final stage's input must have no open.
-FINAL_INPUT := 6_3_trunks.odb
+FINAL_INPUT := 6_9_antenna.odb
 export FINAL_INPUT
 $(STAMPS)/final.inputs: $(RESULTS)/$(FINAL_INPUT) FORCE
 	@$(STAMP) $@ "$(FINAL_INPUT)" $(RESULTS)/$(FINAL_INPUT) $(FLOW_SRC)/final.tcl $(FLOW_SRC)/macro_diodes.tcl $(FLOW_SRC)/parasitics.tcl \
@@ -270,24 +291,15 @@ $(RESULTS)/6_final.v $(RESULTS)/6_final.def: $(RESULTS)/6_final.odb
 # Stream out with the kit's cell and memory layouts
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-GDS_INPUTS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
 LEF_INPUTS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(FLOW_SRC)/stream.sh
 	@echo "flow: gds"
-	@mkdir -p $(FLOW_DIR)/objects
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(FLOW_DIR)/objects/klayout.lyt --lef-files $(LEF_INPUTS) \
-	  --reference-dir $(RESULTS) --map-files $(PLATFORM_DIR)/sg13g2.map
 	@start=$$(date +%s); \
-	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	klayout -zz -rd design_name=ellesmere_rect -rd in_def=$(RESULTS)/6_final.def -rd in_files="$(GDS_INPUTS)" \
-	  -rd seal_file="" -rd out_file=$(RESULTS)/6_final.partial.gds -rd tech_file=$(FLOW_DIR)/objects/klayout.lyt \
-	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1; status=$$?; \
+	$(FLOW_SRC)/stream.sh $(RESULTS)/6_final.def $@ $(LOGS)/gds.log; status=$$?; \
 	echo "flow: gds took $$(( $$(date +%s) - start )) s, exit $$status"; \
-	if [ $$status -ne 0 ] || grep -q "ERROR" $(LOGS)/gds.log; then tail -20 $(LOGS)/gds.log; exit 1; fi
-	mv $(RESULTS)/6_final.partial.gds $@
+	exit $$status
 
 # Placed timing report
 $(STAMPS)/report.inputs: $(RESULTS)/4_4_place.odb FORCE

@@ -1,13 +1,12 @@
 # Electrical limits on the last routes
 # The routed rounds leave slew to repair_design, which works from Steiner estimates (electrical.tcl),
-# and the skew stage and the third round route nets again after it. On route-18 the third round's
-# result kept one pin over its Liberty limit at slow: the collar register that drives a line-cache
-# macro's A_BIST_ADDR[5] also drives the next scan flop 194 um away, and the macro pin read 0.611 ns
-# against 0.595 ns in sign-off. This stage takes the extracted routes of the third round and gives the
-# driver of every data pin within 5% of its slew or capacitance limit the next drive strength of its
-# family, or a buffer beside it where there is none, does the same for every buffer of drive 1 on a
-# path under the setup target, gives a new antenna diode to every macro pin and driven gate that the
-# routed rounds parted from its own, and routes the changed nets again.
+# and the skew stage and the third round route nets again after it, so a pin can end over its
+# Liberty limit on the extracted routes. This stage takes the extracted routes of the third round and
+# gives the driver of every data pin within 5% of its slew or capacitance limit the next drive
+# strength of its family, or a buffer beside it where there is none, does the same for every buffer
+# of drive 1 on a path under the setup target, gives a new antenna diode to every macro pin and
+# driven gate that the routed rounds parted from its own, routes again every net whose extraction
+# leaves a pin off its network, and routes the changed nets again.
 
 source $::env(FLOW_SRC)/common.tcl
 source $::env(FLOW_SRC)/route_procs.tcl
@@ -40,20 +39,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
 
-# Pins, masters and places of every net, to find the nets that change
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set members {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend members "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[join [$inst getLocation] ,]@[$inst getOrient]"
-    }
-    dict set pins [$net getName] [lsort $members]
-  }
-  return $pins
-}
 global_route -start_incremental
 set before [net_pins $block]
 
@@ -81,13 +66,9 @@ foreach kind {max_slew max_capacitance} {
 
 # Buffers of drive 1 on the paths that miss the setup target
 # The routed rounds' timing repair can stop short of the target, and the useful-skew stage leaves
-# the registers on port paths alone. On route-22 fourteen output-packer registers behind
-# m_axis_tready kept +0.173 ns against 0.21 ns at slow, through four sg13g2_buf_1 fanout buffers
-# (0.39 and 0.49 ns each) that the placement repair had made and no round sized up; the second
-# round ended at RSZ-0062. Every such buffer on the worst path to an endpoint under the target
-# takes the next drive strength; a port's own buffer is left to the port budgets. On route-22's
-# extracted routes the five buffers that this picks, as sg13g2_buf_2, took the worst setup slack
-# to +0.216 ns.
+# the registers on port paths alone, so a fanout buffer of drive 1 that the placement repair made
+# can stay on such a path. Every such buffer on the worst path to an endpoint under the target
+# takes the next drive strength; a port's own buffer is left to the port budgets.
 set setup_drivers 0
 foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
                     -endpoint_path_count 1 -slack_max $setup_margin] {
@@ -136,50 +117,14 @@ puts "limits: $resized drivers resized, $buffered buffered"
 source $::env(FLOW_SRC)/diode_mend.tcl
 mend_macro_diodes $block
 
-# Diodes by ECO at the gates that the strict GDS antenna check marked
-# On route-23's GDS the kit's deck, counting a diffusion only from the metal that joins it, read
-# fanout3013/A (scan enable tree) at 200.6 against 200 on Metal3; the router's check passes it,
-# because it counts the driver's diffusion on every layer. Each listed gate gets a diode on its
-# cell, legalised with the others and joined when the net is routed again. A gate that already
-# has a diode on its net within 3 um is left, so the second run adds none.
-set eco_diode_gates {fanout3013/A}
-set eco_diodes 0
-foreach name $eco_diode_gates {
-  lassign [split $name /] inst_name pin_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { error "limits: ECO gate $name is not in the design" }
-  set iterm [$inst findITerm $pin_name]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { error "limits: ECO gate $name is on no net" }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set near 0
-  foreach pin [$net getITerms] {
-    set other [$pin getInst]
-    if {[[$other getMaster] getName] eq $::macro_diode_master && [diode_mend_distance $other $x $y] <= 3.0} {
-      set near 1
-    }
-  }
-  if {$near} continue
-  set master [[ord::get_db] findMaster $::macro_diode_master]
-  set diode [odb::dbInst_create $block $master "eco_diode_${prefix}_$eco_diodes"]
-  $diode setLocation [$box xMin] [$box yMin]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  puts "limits: ECO diode on $name ([$net getName])"
-  incr eco_diodes
-}
-puts "limits: $eco_diodes ECO diodes"
 join_fences $block
 detailed_placement
 unlock_macro_diodes $block
 check_placement -verbose
 
 # Nets whose extraction leaves a pin off the network
-# On route-23 the extraction of every routed round split tie_shared_net_76 in two: its router's
-# wire and the GDS were whole (LVS matched), and sign-off's parasitics check failed on it. Routed
-# again from no wire, the net extracted whole in a trial on the same database.
+# The extraction can split a net whose wire is whole, and sign-off's parasitics check fails on such
+# a net; routed again from no wire, it extracts whole.
 set split_nets [split [string trim [exec python3 $::env(FLOW_ROOT)/scripts/spef_split_nets.py \
   $results/${prefix}_before_slow.spef 2>@ stderr]] "\n"]
 puts "limits: [llength $split_nets] nets split in the extraction: [join $split_nets {, }]"

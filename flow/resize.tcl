@@ -11,8 +11,8 @@ set block [ord::get_db_block]
 # does not buffer a tie net. The pins are taken in bands of 60 um, along each band in turn west to east
 # and east to west, and share a tie cell in runs of at most 8 (the Liberty's fanout limit), placed at
 # the run's middle. A run ends early where the next pin lies 60 um or more in x from the run's first
-# pin, so that a run stays within 60 um by 60 um. Squares of 60 um, each with runs of its own, took
-# 1,356 ties for 8,682 pins on route-21, where 1,086 is the least that the fanout limit allows.
+# pin, so that a run stays within 60 um by 60 um; squares of 60 um, each with runs of their own,
+# leave many runs short of the fanout limit.
 # A tie that drives a port keeps it. The spare groups' ties are dont_touch and are left alone,
 # because the pins of their dont_touch gates can't be disconnected (ODB-0370).
 set dbu [$block getDbUnitsPerMicron]

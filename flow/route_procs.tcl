@@ -31,3 +31,19 @@ proc repair_routed_antennas {block reports prefix} {
   set left [check_antennas -report_file $reports/${prefix}_antenna.rpt]
   puts "$prefix: $left nets over the antenna rule after repair"
 }
+
+# Pins, masters and places of every net, to find the nets that a stage changes
+# A resized cell keeps its name and place but not its pin shapes, so its nets are routed again.
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set members {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend members "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[join [$inst getLocation] ,]@[$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $members]
+  }
+  return $pins
+}

@@ -45,21 +45,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Pins, masters and places of every net, to find the nets that the stage touches (as in eco.tcl)
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set members {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend members "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[join [$inst getLocation] ,]@[$inst getOrient]"
-    }
-    dict set pins [$net getName] [lsort $members]
-  }
-  return $pins
-}
-
 # Worst setup slack through a pin, and worst hold slack at a pin, over both corners
 proc setup_slack {pin_name} {
   return [get_property [get_pins $pin_name] slack_max]

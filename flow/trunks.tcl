@@ -398,5 +398,5 @@ if {[llength $moved]} {
   }
 }
 
-write_db $results/6_3_trunks.odb
+write_db $results/[expr {[info exists ::env(TRUNKS_OUTPUT)] ? $::env(TRUNKS_OUTPUT) : "6_3_trunks.odb"}]
 puts "trunks: done"

@@ -2,9 +2,9 @@
 """Nets whose extracted network leaves a pin off it.
 
 Reads a SPEF file and prints, one a line, each net whose resistors do not join all of its
-connection points (pins and ports) into one network. OpenRCX wrote such a net for one routed
-tie net of route-23, whose router's wire and GDS were whole (LVS matched), and sign-off's
-parasitics check failed on it. The flow's limits stage routes such nets again.
+connection points (pins and ports) into one network. The extraction can write such a net for a
+routed net whose wire is whole, and sign-off's parasitics check fails on it, so the flow's limits
+stage routes such nets again.
 Exits 2 if the file cannot be read or holds no net.
 """
 import re
