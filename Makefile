@@ -40,7 +40,7 @@ clock-skew:
 own-checks: supply-em clock-trunks scan-shift four-state antenna-gds
 
 own-checks-broken: supply-em-broken clock-trunks-broken scan-shift-broken four-state-broken scan-shift-cases \
-  macro-power-broken antenna-gds-cases
+  macro-power-broken antenna-gds-cases spef-split-cases
 
 # Own checks that need no routed block: bad inputs, and the placed netlist's chains and resets
 placed-checks:

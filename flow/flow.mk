@@ -47,7 +47,7 @@ endef
 
 .PHONY: synth floorplan pdn global_place scan_stitch spare_cells resize detail_place place cts global_route \
   detail_route eco eco2 skew skew2 eco3 limits limits2 trunks antenna final gds flow-report check-opens-broken \
-  check_floorplan check_floorplan_broken flow-clean FORCE
+  check_floorplan check_floorplan_broken spef-split-cases flow-clean FORCE
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -330,6 +330,18 @@ check-opens-broken: $(RESULTS)/6_final.odb
 	  echo "check-opens-broken: the open check passed a broken route"; exit 1; fi
 	@grep -q '^tck	' $(OPENS_CASE)/opens.txt || { echo "check-opens-broken: tck not listed"; cat $(OPENS_CASE)/opens.txt; exit 1; }
 	@echo "check-opens-broken: the open check failed on the cut tck port, as it must"; grep -v '^#' $(OPENS_CASE)/opens.txt
+
+# The split-net list on two small cases (tests/cases/spef_split): of a whole net and a net whose
+# resistors leave one load off, only the second must be listed; a file with no net must fail
+SPEF_SPLIT_CASES := $(FLOW_ROOT)/tests/cases/spef_split
+spef-split-cases:
+	@listed=$$(python3 $(FLOW_ROOT)/scripts/spef_split_nets.py $(SPEF_SPLIT_CASES)/two_nets.spef) || \
+	  { echo "spef-split-cases: the script failed on two_nets.spef"; exit 1; }; \
+	if [ "$$listed" != "split_net" ]; then echo "spef-split-cases: listed '$$listed', not split_net alone"; exit 1; fi; \
+	echo "spef-split-cases: split_net listed and whole_net not, as they must be"
+	@python3 $(FLOW_ROOT)/scripts/spef_split_nets.py $(SPEF_SPLIT_CASES)/no_net.spef; status=$$?; \
+	if [ $$status -ne 2 ]; then echo "spef-split-cases: exit $$status on a file with no net, not 2"; exit 1; fi; \
+	echo "spef-split-cases: a file with no net failed with exit 2, as it must"
 
 check_floorplan_broken: $(RESULTS)/4_4_place.odb
 	@echo "flow: check_floorplan_broken"
