@@ -28,15 +28,16 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" --template "$platform/sg13g2.
   --output "$FLOW_DIR/objects/klayout.lyt" --lef-files $lef_inputs \
   --reference-dir "$(dirname "$def")" --map-files "$platform/sg13g2.map" > "$log" 2>&1 || {
   tail -20 "$log"; echo "stream: the technology file was not written"; exit 1; }
-rm -f "$gds.partial"
+partial=${gds%.gds}.partial.gds
+rm -f "$partial"
 GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 klayout -zz -rd design_name=ellesmere_rect -rd in_def="$def" -rd in_files="$gds_inputs" \
-  -rd seal_file="" -rd out_file="$gds.partial" -rd tech_file="$FLOW_DIR/objects/klayout.lyt" \
+  -rd seal_file="" -rd out_file="$partial" -rd tech_file="$FLOW_DIR/objects/klayout.lyt" \
   -rd layer_map="$platform/sg13g2.map" -r "$FLOW_HOME/util/def2stream.py" >> "$log" 2>&1
 status=$?
-if [ $status -ne 0 ] || grep -q "ERROR" "$log" || [ ! -s "$gds.partial" ]; then
+if [ $status -ne 0 ] || grep -q "ERROR" "$log" || [ ! -s "$partial" ]; then
   tail -20 "$log"
   echo "stream: $def not streamed (klayout exit $status)"
   exit 1
 fi
-mv "$gds.partial" "$gds"
+mv "$partial" "$gds"
