@@ -37,19 +37,26 @@ puts "antenna_mend: [llength $marks] marked gates"
 global_route -start_incremental
 set before [net_pins $block]
 
-# The cell under each mark, and the diodes for its signal inputs
-set reroute {}
-set added 0
+# The cell under each mark, found before any diode is added, since a new diode sits on its cell
+# until it is legalised; the check marks a gate at each of its poly shapes, so one cell can carry
+# several marks. A mark on the edge between two abutting cells belongs to the cell on its east or
+# north side.
+set candidates {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match "sg13g2_fill*" $name] || [string match "sg13g2_decap*" $name] \
+      || $name eq $::macro_diode_master} continue
+  lappend candidates $inst
+}
+set cells [dict create]
 foreach mark $marks {
   lassign $mark x y rule line
   set px [expr {round($x * $dbu)}]
   set py [expr {round($y * $dbu)}]
   set found {}
-  foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[string match "sg13g2_fill*" $name] || [string match "sg13g2_decap*" $name]} continue
+  foreach inst $candidates {
     set box [$inst getBBox]
-    if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
+    if {$px >= [$box xMin] && $px < [$box xMax] && $py >= [$box yMin] && $py < [$box yMax]} {
       lappend found $inst
     }
   }
@@ -61,6 +68,16 @@ foreach mark $marks {
   if {[[$inst getMaster] isBlock]} {
     error "antenna_mend: the mark at ($x, $y) lies in macro [$inst getName], whose inputs have their diodes"
   }
+  dict lappend cells [$inst getName] "$rule at ($x, $y)"
+}
+puts "antenna_mend: [dict size $cells] marked cells"
+
+# The diodes for each marked cell's signal inputs
+set reroute {}
+set added 0
+dict for {inst_name where} $cells {
+  set inst [$block findInst $inst_name]
+  set rule [lindex $where 0]
   set box [$inst getBBox]
   set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -77,8 +94,8 @@ foreach mark $marks {
     }
     set what "[$inst getName]/[[$iterm getMTerm] getName] ([[$inst getMaster] getName], [$net getName])"
     if {$near ne ""} {
-      puts "antenna_mend: $rule at ($x, $y): $what has diode $near within 3 um, routed again"
-      lappend reroute [$net getName]
+      puts "antenna_mend: $rule: $what has diode $near within 3 um, routed again"
+      if {[$net getName] ni $reroute} { lappend reroute [$net getName] }
       continue
     }
     set index 0
@@ -87,7 +104,7 @@ foreach mark $marks {
     $diode setLocation [$box xMin] [$box yMin]
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
-    puts "antenna_mend: $rule at ($x, $y): $what takes diode [$diode getName]"
+    puts "antenna_mend: $rule: $what takes diode [$diode getName]"
     incr added
   }
 }
