@@ -587,6 +587,59 @@ are at the slow corner unless noted. Overflow and DRC come with routing.
      - 0, then 0 router violations
      - 1.063 cells
      - 67,614 placed
+   * - route-22
+     - e9b439c
+     - GDS from a clean clone with the tree stage's area recovery and ties
+       shared in bands; cells under the goal, setup +0.17 in the flow's
+       timing, sign-off stopped
+     - +0.17 (flow)
+     - 0
+     - +0.06 (flow)
+     - 0, then 0 router violations
+     - 1.048 cells
+     - n/a
+   * - route-23
+     - aa368b7
+     - route-22's build brought forward, buffers on setup paths sized up;
+       recorded sign-off signoff-17 SIGNOFF FAIL on parasitics (one split
+       tie net); GDS antenna check fails at one gate (200.6)
+     - goal met (sign-off)
+     - 0
+     - n/a
+     - 0, then 0 router violations
+     - 1.048 cells
+     - n/a
+   * - route-24
+     - aa368b7
+     - GDS from a clean clone; detailed route differs from route-22's;
+       figures after it lost with the machine, not signed off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - route-25
+     - 6cca5b7
+     - GDS from a clean clone with the antenna stage; lost with the machine
+       in the limits stage, before the antenna stage; not signed off
+     - n/a
+     - n/a
+     - n/a
+     - 0, then 0 router violations
+     - n/a
+     - n/a
+   * - route-26
+     - 444ab84
+     - GDS from a clean clone through the antenna stage (no mark); recorded
+       sign-off signoff-18 SIGNOFF FAIL on the goals' setup figure alone;
+       own checks and GDS antenna check pass
+     - +0.187 (sign-off)
+     - 0
+     - +0.064 (sign-off, fast)
+     - 0, then 0 router violations
+     - 1.048 cells
+     - 67,634 placed
 
 Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 ``model-1.rst``, ``route-1.rst``, ``bench-2.rst``, ``logic-1.rst``,
@@ -599,12 +652,16 @@ Records: ``synth-1.rst``, ``place-1.rst``, ``place-2.rst``, ``bench-1.rst``,
 third repair round), ``power-2.rst``, ``power-3.rst``, ``route-15.rst``, ``release-1.3.rst``
 (with signoff-13), ``electrical-1.rst``, ``mutants-5.rst`` and
 ``release-1.4.rst`` (with route-16 and signoff-14), ``hold-1.rst``,
-``route-17.rst`` and ``route-18.rst`` (with signoff-15).
+``route-17.rst``, ``route-18.rst`` (with signoff-15), ``route-19.rst``,
+``route-20.rst``, ``route-21.rst`` (with signoff-16), ``route-22.rst``,
+``route-23.rst`` (with signoff-17), ``route-24.rst``, ``route-25.rst`` (with
+the first trial of the antenna stage) and ``route-26.rst`` (with signoff-18).
 
 ``signoff.csv`` holds the figures that sign-off's record check compares. It is
 written by ``signoff run signoff/ellesmere_rect.toml --record`` (run
 signoff-10, on route-10, and again with the same values by signoff-11, on
 route-12, and by signoff-12, on route-13), then by signoff-13 on route-15
 with release 1.3's figures, by signoff-14 on route-16 with release 1.4's and
-by signoff-15 on route-18 and by signoff-16 on route-21, and is not edited
-by hand.
+by signoff-15 on route-18, by signoff-16 on route-21 and by signoff-18 on
+route-26, and is not edited by hand. Signoff-17 (route-23) renewed it in
+that build's clone only, and that copy was lost.
