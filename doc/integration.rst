@@ -12,10 +12,10 @@ the interface specification, and the design, floorplan and budgets in the
 design specification.
 
 Figures below name the run that made them, as recorded in the run records.
-Route-21 (commit 2da4594) is the latest complete build and signoff-16 its
-recorded sign-off run, which fails the cell-area goal alone. Figures that
-name an earlier run, route-18 and route-16 (release 1.4) among them, were
-not measured again on route-21.
+Route-26 (built at commit 444ab84) is the latest build and signoff-18 its
+recorded sign-off run, which fails the setup goal alone, so the block is
+not signed off (Open items). Figures that name an earlier run, route-18 and
+route-16 (release 1.4) among them, were not measured again on route-26.
 
 Pins
 ----
@@ -552,12 +552,12 @@ tool.
 Open items
 ----------
 
-Route-21 puts an antenna diode beside every macro input pin and every cell
+Route-26 has an antenna diode beside every macro input pin and every cell
 that a macro output drives, and its GDS passes the project's strict antenna
-check; its sign-off fails the cell-area goal (1,063,130 um2 against
-1,054,000 um2). Route-18 (signoff-15) and release 1.4 were built without
-those diodes. The sign-off configuration lists one open item in
-``signoff/pending``, the power estimate. It and the items open outside
+check. Its sign-off misses the setup goal (+0.187 ns against 0.193 ns), so
+the block is not signed off. Release 1.4 was built without those diodes.
+The sign-off configuration lists two open items in ``signoff/pending``,
+the setup goal and the power estimate. They and the items open outside
 sign-off are below.
 
 .. list-table::
@@ -567,6 +567,10 @@ sign-off are below.
    * - Item
      - Figure
      - Run
+   * - Setup goal
+     - +0.187 ns against 0.193 ns at slow, at four output-packer registers
+       on paths from ``m_axis_tready``. Every other check and goal passes.
+     - route-26 (signoff-18)
    * - Power estimate
      - Sign-off's power counts each macro access by the product of the
        enables' duties. The figures above with every access counted come
@@ -576,14 +580,16 @@ sign-off are below.
      - The kit's density rules were not run, and the block has no metal
        fill. The extra decks, latch-up among them, read route-11's layout
        once outside sign-off with no marker, and were not run on route-15,
-       route-16 or route-18.
+       route-16, route-18 or route-26.
      - decks-1
    * - Memory BIST background
      - Release 1.4's checkerboard gives equal values to cells in adjacent
        rows and where two column groups meet, so it is not a physical
        checkerboard. Release 1.5 adds a physical background and clock-gates
-       the collars, signed off at commit 3239d78 and not yet released.
-     - route-18
+       the collars; route-18 (commit 3239d78) passed sign-off without the
+       macro-pin diodes, and route-26, with them, misses the setup goal.
+       Not released.
+     - route-18, route-26
 
 Setup passes at +0.214 ns at slow and hold at +0.061 ns at fast in every
 mode (signoff-14). The flow gives 9 registers inside the block a later

@@ -6,17 +6,17 @@ clone with an empty build folder and judged by ``signoff run --release``.
 A release run counts no row of ``signoff/pending``, so every open item
 fails it, and the release is signed off only when the run gives SIGNOFF
 PASS. Releases 1.4 and 1.2 are signed off, and release 1.5 is in
-progress, its design signed off at commit 3239d78. The README (Current release)
-says what main holds after the latest release, and each release's run
-record (for example the Release 1.3 run record) gives its stage times,
-verdicts and figures in full.
+progress: no layout of it with antenna diodes at the macro pins is signed
+off. The README (Closed and open) says what main holds after the latest
+release, and each release's run record (for example the Release 1.3 run
+record) gives its stage times, verdicts and figures in full.
 
 Release 1.5
 -----------
 
-Release 1.5 has no release run yet. Main holds its design, testbench and
-flow, signed off at commit 3239d78. It clock-gates the memory BIST collars,
-adds a physical background to the BIST, reports the fail bits of every
+Release 1.5 has no release run yet, and main's block is not signed off:
+its latest build, route-26, misses the setup goal (Verdict, below). It
+clock-gates the memory BIST collars, adds a physical background to the BIST, reports the fail bits of every
 planted defect beside the port monitor, adds spare cells for metal-only
 changes and stitches the scan chains again in clock-tree order, which
 removes most hold buffers. The reasons for the RTL change after freeze are
@@ -57,6 +57,20 @@ Changes
   reset ports' maximum-delay paths as port budgets, and runs a second pass
   on its own extracted routes. On route-17's first build the stage left
   setup at +0.158 ns, and with the first two changes at +0.188 ns.
+* Every macro input pin and every cell that a macro output drives gets an
+  antenna diode before the global route, and the limits stage mends the
+  diodes that the routed repairs part from their pins. The own check
+  ``make antenna-gds`` runs the kit's antenna deck on the GDS, counting a
+  diffusion only from the metal that joins it.
+* The tree stage recovers area from cells sized above need before its hold
+  repair, the repair stage shares tie cells in bands, and the limits stage
+  sizes up the buffers of drive 1 on paths under the setup target and
+  routes again every net that the extraction splits. They take the cell
+  area under its goal with the diodes in place (runs route-22, route-23
+  and route-26).
+* An antenna stage after the trunks runs the GDS antenna check on the
+  routed block and gives a diode to every signal input of each cell that
+  it marks, in up to three rounds.
 
 Build and sign-off
 ~~~~~~~~~~~~~~~~~~
@@ -84,13 +98,29 @@ slew and load limits.
 
 The second build, route-18, ran in a fresh clone of commit e236834 with an
 empty build folder, came forward to 3239d78 for the last routed stage, and
-gives SIGNOFF PASS in the recorded run signoff-15 (run route-18).
+gives SIGNOFF PASS in the recorded run signoff-15 (run route-18). It has
+no antenna diodes at the macro pins, and the strict antenna check marks
+line-cache A_ADDR nets of that flow over the ratio.
+
+The builds with the diodes: route-21 (commit 2da4594) failed the cell-area
+goal alone in signoff-16 (1,063,130 um2 against 1,054,000 um2). Route-23
+(commit aa368b7) met every goal, and its recorded run signoff-17 failed the
+parasitics item on one split tie net, while the GDS antenna check failed at
+one gate (200.6 against 200). Route-26 ran in a fresh clone of commit
+6cca5b7 with an empty build folder and came forward to 444ab84 before its
+antenna stage. Its recorded run signoff-18 gives SIGNOFF FAIL on the goals
+item alone: setup slack +0.187 ns against the goal of 0.193 ns, at four
+output-packer registers on paths from ``m_axis_tready``. Its GDS passes
+the strict antenna check, and the own checks, the hand-off checks and the
+clock-skew table pass on it (run route-26).
 
 Verdict
 ~~~~~~~
 
-Main at commit 3239d78 is signed off (signoff-15, SIGNOFF PASS). Release
-1.5 has no release run yet, so release 1.4 stays the latest release.
+Main's block is not signed off: route-26 misses the setup goal, and the
+miss stands in ``signoff/pending``. Route-18 (commit 3239d78) passed without
+the macro-pin diodes and is not offered. Release 1.5 has no release run
+yet, so release 1.4 stays the latest release.
 
 Known open items
 ~~~~~~~~~~~~~~~~
@@ -99,10 +129,11 @@ Known open items
   duties (the own:macro_power row).
 * The height-stage capture registers lie up to about 260 um from their
   pins, because bounds under the pins made the global placer diverge.
-* The kit's extra DRC decks and density rules were not run on route-18,
+* The kit's extra DRC decks and density rules were not run on route-26,
   and the block has no metal fill.
+* The setup goal on route-26 (above).
 * Mutant survivors 12, 16 and 22 of the draw over all modules and 95 of
-  the control draw (run route-18).
+  the control draw (signoff-18).
 * Bench time is over the 40 s that sign-off asks of a bench, which it notes.
 * The other causes of hold buffers (register file to tile control, input
   ports, macro inputs) are traced but not changed (run hold-1).

@@ -1347,9 +1347,10 @@ locked while the new ones are legalised. It fails if a pin or gate is left
 with no diode on its net, and reports one whose nearest diode the legaliser
 put beyond the reach (``reports/6_7_limits_macro_diodes.rpt``); the final
 stage reports the same check again (``reports/6_final_macro_diodes.rpt``).
-The own check ``make antenna-gds`` then runs the kit's antenna deck on the
-final GDS in a run-time copy that counts a diffusion only from the metal
-that joins it, with the macros' own metal and gates.
+The antenna stage (below) and the own check ``make antenna-gds`` run the
+kit's antenna deck on the routed block and the final GDS in a run-time copy
+that counts a diffusion only from the metal that joins it, with the macros'
+own metal and gates.
 
 After the global route the flow repairs slew, capacitance, setup and hold
 on the global route's parasitics at both corners, with the margins of the
@@ -1436,19 +1437,23 @@ existing wires the router left the trunks open (runs route-3 and route-4).
 A net that is still left open is routed again from its guides, and the
 final stage refuses a database with an open net.
 
-A last stage (``flow/limits.tcl``) reads the third round's extracted routes
-against Liberty's limits alone, with the flow's 0.75 ns set back to the
-library's 2.5074 ns. It gives the driver of every data pin within 5% of its
-slew or capacitance limit the next drive strength of its family, or a
-buffer where there is none, mends the macro pins' antenna diodes (above),
-and routes the changed nets again. It runs twice, the second time on its own
-routes (``6_8_limits2``), because the diodes that it gives back load nets
-whose drivers it has already sized: on route-20, with one run, four
-A_BIST_DIN pins of a line-cache macro read 0.635 ns against 0.5952 ns in
-sign-off. On route-18
-the third round left a line-cache macro's A_BIST_ADDR[5] at 0.611 ns against
-its limit of 0.595 ns, because the collar register that drives it also
-drives the next scan flop 194 um away.
+A last repair stage (``flow/limits.tcl``) reads the third round's extracted
+routes against Liberty's limits alone, with the flow's 0.75 ns set back to
+the library's 2.5074 ns. It gives the driver of every data pin within 5% of
+its slew or capacitance limit the next drive strength of its family, or a
+buffer where there is none, because a pin that the rounds leave near its
+limit on Steiner estimates can end over it on the extracted routes. It
+gives every sg13g2_buf_1 on the worst path to an endpoint under the setup
+target the next drive strength, leaving a port's own buffer to the port
+budgets, because the rounds' timing repair can stop short of the target
+and the useful-skew stage leaves the registers on port paths alone. It
+mends the macro pins' antenna diodes (above), and it routes again, from no
+wire, every net whose extraction leaves a pin off its resistor network
+(``scripts/spef_split_nets.py``), because sign-off's parasitics check fails
+on such a net even where its wire is whole. It then routes the changed nets
+again. It runs twice, the second time on its own routes (``6_8_limits2``),
+because the diodes that it gives back load nets whose drivers it has
+already sized.
 
 The trunks of ``clk``, ``s_axil_aclk`` and ``tck`` carry the non-default
 rule ``clock_trunk`` (0.40 um on Metal2 to Metal5) from the clock tree stage
@@ -1467,6 +1472,24 @@ in ``reports/6_3_trunks.txt``, and the trunk check then fails. The stage changes
 no connection and must follow the last route, because every incremental
 route takes the trunk wires off and brings the tapers back. Run trunks-1
 records the three structures that were tried.
+
+The router's antenna check counts a driver's diffusion on every layer once
+any metal joins it, and the kit's rule counts it only from the metal that
+joins it, so a route that the router passes can break the rule at any
+gate. The antenna stage after the trunks (``flow/antenna.sh``) therefore
+streams the routed block out (``flow/stream.sh``) and runs the project's GDS
+antenna check on it (``scripts/antenna_gds.sh``, the check of ``make
+antenna-gds``). The check marks a gate at each of its poly shapes, so the
+cell under every mark is found before any diode is added, and a cell with
+several marks is mended once: every signal input net of that cell takes a
+new sg13g2_antennanp placed on the cell and legalised beside it
+(``flow/antenna_mend.tcl``), and an input whose net already has a diode
+within 3 um is routed again with it.
+The stage routes the changed nets, routes any net left open again, widens
+the trunks again and checks the result, in up to three rounds. A mark
+outside a standard cell, a check that does not run or a mark left after the
+third round fails the stage, so the final stage receives a block that the
+GDS check passes.
 
 Power grid
 ----------
