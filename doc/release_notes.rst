@@ -191,7 +191,7 @@ Power is 65.35 mW (84.5 mW with every macro access counted), cell area
 Verdict
 ~~~~~~~
 
-Release 1.4 is signed off. The README (Rebuilding a signed-off release)
+Release 1.4 is signed off. The README (Rebuilding the block)
 gives the commands to rebuild it.
 
 Known open items
@@ -366,7 +366,7 @@ Run                                       Verdict
 Verdict
 ~~~~~~~
 
-Release 1.2 is signed off. The README (Rebuilding a signed-off release)
+Release 1.2 is signed off. The README (Rebuilding the block)
 gives the commands that rebuild it.
 
 Known open items
