@@ -331,10 +331,12 @@ check-opens-broken: $(RESULTS)/6_final.odb
 	@grep -q '^tck	' $(OPENS_CASE)/opens.txt || { echo "check-opens-broken: tck not listed"; cat $(OPENS_CASE)/opens.txt; exit 1; }
 	@echo "check-opens-broken: the open check failed on the cut tck port, as it must"; grep -v '^#' $(OPENS_CASE)/opens.txt
 
-# The split-net list on two small cases (tests/cases/spef_split): of a whole net and a net whose
-# resistors leave one load off, only the second must be listed; a file with no net must fail
-SPEF_SPLIT_CASES := $(FLOW_ROOT)/tests/cases/spef_split
+# The split-net list on two small cases, written by tests/cases/spef_split_cases.py: of a whole net
+# and a net whose resistors leave one load off, only the second must be listed; a file with no net
+# must fail
+SPEF_SPLIT_CASES := $(FLOW_DIR)/spef_split_cases
 spef-split-cases:
+	@python3 $(FLOW_ROOT)/tests/cases/spef_split_cases.py $(SPEF_SPLIT_CASES)
 	@listed=$$(python3 $(FLOW_ROOT)/scripts/spef_split_nets.py $(SPEF_SPLIT_CASES)/two_nets.spef) || \
 	  { echo "spef-split-cases: the script failed on two_nets.spef"; exit 1; }; \
 	if [ "$$listed" != "split_net" ]; then echo "spef-split-cases: listed '$$listed', not split_net alone"; exit 1; fi; \
